@@ -1,0 +1,317 @@
+Organza-PSL interface specification
+====================================
+
+Organza-PSL takes the compressed partial-sum stream of the upstream chip on
+``rx_data``, adds this chip's local per-user sums from the combiner, requantizes
+the result and sends it on ``tx_data`` to the chip downstream. This document
+gives everything that can be seen at the ports and registers. The names of
+clocks, modes and ports are fixed by the architecture plan. ``LANES`` is 8 in
+this implementation; formulas below hold for 6 to 8.
+
+Ports
+-----
+
+=============== ===== ====== ========== =========================================
+Port            Dir   Width  Clock      Function
+=============== ===== ====== ========== =========================================
+``rx_data``     in    256    link_clk   link words from the upstream chip
+``tx_data``     out   256    link_clk   link words to the downstream chip
+``link_clk``    in    1                 PHY parallel clock, 781.25 MHz
+``link_rst_n``  in    1      async      link domain reset, active low
+``cmb_valid``   in    1      core_clk   local sample valid
+``cmb_tag``     in    16     core_clk   block tag of the local sample
+``cmb_sum``     in    256    core_clk   local sums, lane k at [32k+31:32k], I in the upper half
+``cmb_ready``   out   1      core_clk   the block accepts local samples
+``core_clk``    in    1                 core clock, 1105.92 MHz
+``core_rst_n``  in    1      async      core domain reset, active low
+``hclk``        in    1                 AHB-Lite clock, 250 MHz
+``hresetn``     in    1      async      AHB-Lite reset, active low
+``hsel`` ...    in           hclk       AHB-Lite slave inputs (``haddr[11:0]``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``)
+``hreadyout``   out   1      hclk       AHB-Lite ready
+``hresp``       out   1      hclk       always OKAY (0)
+``hrdata``      out   32     hclk       read data
+``irq``         out   1      hclk       interrupt, active high, level
+``scan_clk``    in    1                 scan clock, 100 MHz
+``scan_en``     in    1      scan_clk   scan shift enable
+``test_mode``   in    1      static     1 in scan shift and capture
+``scan_in``     in    16     scan_clk   scan chain inputs
+``scan_out``    out   16     scan_clk   scan chain outputs, low when ``test_mode`` is 0
+=============== ===== ====== ========== =========================================
+
+All inputs are driven by a BUFx2_ASAP7_75t_R cell and every output sees 5 fF.
+The timing budgets are in the architecture plan and in the sign-off limits.
+
+Link words
+----------
+
+One 256-bit word moves in each direction in every ``link_clk`` cycle. Bits
+[255:240] are the word header and bits [239:0] carry fifteen 16-bit payload
+units. Unit ``u`` (0 to 14) occupies bits [239-16u:224-16u], so unit 0 is the
+most significant and is sent first.
+
+========== ============================================================
+Bits       Content
+========== ============================================================
+[255:252]  type: FILL 0x0, SOF 0x5, DATA 0xA, EOF 0xF
+[251:248]  the bitwise complement of the type
+[247:244]  zero
+[243:240]  units in use: 1 to 15 in a DATA word, 0 in the others
+[239:0]    payload
+========== ============================================================
+
+A FILL word is ``16'h0F00`` followed by zeros. An all-zero word is not a FILL
+word. A word whose complement does not match, whose type is not one of the
+four, whose bits [247:244] are not zero, or which is a DATA word with 0 units
+in use, or another type with a non-zero count, is an invalid word. The
+receiver drops an invalid word and marks the open frame as failed.
+
+Frames
+~~~~~~
+
+A frame is one SOF word, one or more DATA words and one EOF word, with any
+number of FILL words between them. SOF and FILL payloads are zero. The EOF
+payload holds the CRC-32 in units 0 (bits 31:16) and 1 (bits 15:0), and zeros
+in the other units.
+
+The CRC-32 uses the polynomial 0x04C11DB7 with an initial value of
+0xFFFFFFFF. It is computed over all 240 payload bits of every DATA word of the
+frame, bit 239 first, without reflection, and the result is inverted. Unused
+units of a DATA word are sent as zero and are part of the CRC.
+
+A received frame is good when its EOF carries the CRC computed over its DATA
+words, it contained no invalid word, and it was not cut. A frame is cut when
+an SOF arrives before its EOF, when the RX FIFO overflowed inside it, or when
+a reset of the link or core domain flushed the RX FIFO inside it.
+
+Each group that is received is forwarded as soon as it has been combined, so
+the TX frame is already on the link when the RX frame's CRC result is known.
+The TX EOF therefore carries the correct CRC of the TX frame when the RX frame
+was good, and its bitwise complement when the RX frame failed.
+
+Groups
+~~~~~~
+
+The DATA payload of a frame is a sequence of groups that are packed back to
+back on unit boundaries. A group has ``2 + ceil(LANES/4)`` header units and
+then 12 rows of ``LANES`` units, which is 100 units at 8 lanes.
+
+=========== ==========================================================
+Unit        Content
+=========== ==========================================================
+0           tag ``{symbol[3:0], block_index[11:0]}``
+1           flags
+2           exponents of lanes 0 to 3, lane 0 in bits [15:12]
+3           exponents of lanes 4 to 7, lane 4 in bits [15:12], zero where there is no lane
+4 + 8r + k  row ``r`` (0 to 11), lane ``k``: ``{I[7:0], Q[7:0]}``
+=========== ==========================================================
+
+The last DATA word of a frame holds the end of the last group, and its unit
+count says how many units are in use. A receiver ignores the units beyond
+that count.
+
+``block_index`` is ``slot * 273 + resource_block`` and runs from 0 to 3,275.
+
+========== ===================================================================
+Flag bits  Meaning
+========== ===================================================================
+[15:8]     tag check: CRC-8 of the tag, polynomial 0x07, initial value 0, MSB first
+[7:1]      reserved: forwarded as received, zero from the head chip
+[0]        no local sums: some chip of the chain had no local block for this group
+========== ===================================================================
+
+A mantissa ``m`` with exponent ``e`` stands for ``m * 2^e``. Exponents 0 to 12
+are used, and 13 to 15 are read as 12.
+
+Groups per frame
+~~~~~~~~~~~~~~~~
+
+A chip with ``HEAD`` clear forwards frames as they arrive: each TX frame holds
+the groups of one RX frame and ends where that RX frame ended. A chip with
+``HEAD`` set forms its frames from local blocks alone and puts
+``GROUPS`` groups into each frame. One group per frame would need 9 words in
+8.48 link cycles, more than the link can carry, so ``GROUPS`` is at least 2.
+
+Combiner interface
+------------------
+
+A local sample is taken in every ``core_clk`` cycle in which ``cmb_valid`` and
+``cmb_ready`` are both high. A block is 12 samples with one tag, and sample
+``s`` of a block is subcarrier ``s``. Every lane of a sample carries the same
+block index. Idle cycles may fall between the samples of a block.
+
+A new block starts at every sample whose tag differs from the previous
+sample's, and after every 12 samples with one tag. A block that ends with
+fewer than 12 samples is discarded and counted as partial. After a core reset
+the first sample starts a new block.
+
+``cmb_ready`` is low while the core domain is in reset and until the committed
+configuration has been loaded after the reset (about 30 ns). It is high at all
+other times: the combiner is never stalled in operation.
+
+Combining
+---------
+
+Local sums are held for at least 1,024 ``core_clk`` cycles. When a group's
+header arrives from upstream, its tag is compared with the tags of the local
+blocks that are held in full:
+
+* If the tag check in the flags fails, the group is treated as unmatched and
+  the held blocks are left alone. The event is counted as a tag error.
+* If the oldest held block matches, its samples are added row by row.
+* If a younger block matches, the older blocks are dropped and counted, and
+  the matching block is added.
+* If no block matches, the group is sent on with zero local sums and flag bit
+  0 set, and the held blocks are left alone.
+
+A block takes part in matching only when all 12 of its samples are held. A
+block is dropped when a new local sample needs its space before it was
+matched, and is counted. The adders saturate each 20-bit I and Q sum to
+[-524,288, 524,287]. Local sums are sign-extended from 16 bits.
+
+Requantization
+--------------
+
+For each lane the requantizer predicts the group's exponent ``p`` from the
+exponent history at ``block_index``. A history row that has not been written
+since the last core reset, and every ``block_index`` above 3,275, reads as the
+default exponent ``DEFEXP``. Values above 12 are used as 12.
+
+Each of the 24 values of a lane (I and Q of 12 rows) is quantized in row
+order, I and Q separately, with first-order error feedback:
+
+1. ``v = sat20(x + f(e))``, where ``x`` is the sum from the adder and ``e``
+   is the error kept from the previous row of the same component, 0 at row 0.
+2. ``f(e)`` is 0, ``e >> 2``, ``e >> 1`` or ``e`` for ``COEF`` 0 to 3.
+3. The mantissa is ``v >> p`` (arithmetic, rounding down), clipped to
+   [-128, 127].
+4. The kept error is ``v mod 2^p``, the part of ``v`` below the quantization
+   step. A clipped value keeps only this part, so clipping error never feeds
+   forward.
+
+The group header sent downstream carries ``p`` as the lane's exponent. The
+block's true exponent is the smallest ``n`` from 0 to 12 for which every one
+of the lane's 24 values ``x`` satisfies ``-128 * 2^n <= x <= 127 * 2^n``, or 12
+when none does. It is written into the history at ``block_index`` and is
+the prediction for that block index in the next symbol.
+
+Head chip
+---------
+
+With ``HEAD`` set, the block ignores ``rx_data`` and makes one group for each
+complete local block, in order. The group's tag is the block's tag, its
+upstream mantissas and exponents are zero, and flag bit 0 is clear. Frames of
+``GROUPS`` groups are closed with a good CRC.
+
+Registers
+---------
+
+The registers are reached over AHB-Lite at ``haddr[11:0]``. Every access is
+taken as a 32-bit access to the word at ``haddr[11:2]``, whatever ``hsize``.
+There are no wait states and ``hresp`` is always OKAY. Unmapped addresses read
+as zero and ignore writes.
+
+======= ============ ====== =========== =======================================
+Offset  Name         Access Reset       Content
+======= ============ ====== =========== =======================================
+0x00    ID           RO     0x50530108  ``0x5053``, version 0x01, ``LANES``
+0x04    CONFIG       RW     0x00000260  staged configuration, fields below
+0x08    COMMIT       RW     0           write 1 to bit 0: commit; read bit 0: commit busy
+0x0C    APPLIED      RO     0x00000260  the committed configuration
+0x10    SNAPSHOT     RW     0           write 1 to bit 0: take a snapshot; read bit 0: busy
+0x14    FRAMES       RO     0           [15:0] RX frames, [31:16] TX frames
+0x18    ERRORS       RO     0           [15:0] CRC failures, [31:16] RX overflows
+0x1C    MATCHING     RO     0           [15:0] unmatched groups, [31:16] dropped blocks
+0x20    LOCAL        RO     0           [15:0] partial blocks, [31:16] tag errors
+0x24    IRQ_STATUS   W1C    0           event bits, below
+0x28    IRQ_ENABLE   RW     0           one enable for each event bit
+======= ============ ====== =========== =======================================
+
+CONFIG fields: bit 0 ``HEAD``, bits [2:1] ``COEF``, bits [7:4] ``DEFEXP``
+(reset 6), bits [15:8] ``GROUPS`` (reset 2). A write of 0 or 1 to ``GROUPS``
+stores 2. Other bits read as zero.
+
+IRQ_STATUS bits: 0 CRC failure, 1 RX overflow, 2 unmatched group, 3 dropped
+block, 4 partial block, 5 tag error. ``irq`` is high while any status bit
+and its enable are both set.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Software writes CONFIG, then writes 1 to COMMIT. The commit copies CONFIG into
+APPLIED and hands APPLIED to the core domain by a four-phase request and
+acknowledge, which takes about 20 ns. COMMIT bit 0 reads 1 until the
+acknowledge has been withdrawn. A write to COMMIT while it is busy is ignored,
+and a write to CONFIG during a commit changes only CONFIG.
+
+The core uses a new configuration from these points on:
+
+* ``COEF`` and ``DEFEXP`` from the next group header that reaches the
+  requantizer.
+* ``GROUPS`` from the next frame that the head chip starts.
+* ``HEAD`` between frames: the frame in progress is finished from its old
+  source.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+The counters live in the core domain and saturate at 0xFFFF. Writing 1 to
+SNAPSHOT copies all of them into the registers at 0x14 to 0x20 and clears
+them, in one core cycle. An event in that same cycle is counted in the new
+period. SNAPSHOT bit 0 reads 1 until the copy has been acknowledged; a
+write while busy is ignored. The copied values stay until the next
+snapshot or ``hresetn``.
+
+Interrupts
+~~~~~~~~~~
+
+An IRQ_STATUS bit is set, within a few ``hclk`` cycles, when its counter
+leaves zero. The counters restart from zero at each snapshot, so a bit that
+software has cleared is set again by the first event after the next
+snapshot. Writing 1 to a bit clears it. When a setting and a clear meet in
+one cycle, the bit stays set.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The minimum reset length is 64 ns for each of ``core_rst_n``,
+``link_rst_n`` and ``hresetn``, with all four clocks running. This covers the
+two-stage synchronizers, the flush of each FIFO from the other side and 16
+``hclk`` cycles.
+
+=============== ================================================================
+Reset           Effect
+=============== ================================================================
+``core_rst_n``  Clears the core domain: alignment buffer, tag FIFO, requantizer
+                state, history valid bits, counters and the core's copy of the
+                configuration. Flushes the RX and TX FIFOs. The TX frame in
+                flight is cut, so the chip downstream closes it as failed.
+                After the reset the core requests the committed configuration
+                again and keeps ``cmb_ready`` low and the data path idle until
+                it has been loaded.
+``link_rst_n``  Clears the link port registers and flushes both FIFOs. An RX
+                frame in flight is closed as failed. Words of the TX frame in
+                flight that were not yet sent are lost; the rest of that frame
+                follows without its SOF, and the downstream chip ignores it.
+``hresetn``     Returns every register to its reset value. The core keeps the
+                configuration that it was last given. ``hreadyout`` is low
+                until the hclk logic has left reset, so the first transfer
+                after the reset waits for it.
+=============== ================================================================
+
+While ``link_rst_n`` is low, ``tx_data`` is all zeros, which is an invalid
+word. In scan shift and capture the reset synchronizers are bypassed.
+
+Ordering
+--------
+
+Where requests can meet on one resource, the outcome is:
+
+* History row: a read wins the single port; a write waits in the lane's
+  one-entry write buffer, and a read of the buffered row takes the buffer's
+  data.
+* Alignment banks: bank A writes on even and reads on odd ``core_clk``
+  cycles, bank B the reverse, so a write and a read never meet.
+* Tag FIFO: a block released by a match and a block dropped by a new write in
+  the same cycle are both removed.
+* Registers: as in the commit, snapshot and interrupt rules above.
