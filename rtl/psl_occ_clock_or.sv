@@ -1,0 +1,10 @@
+// Clock combiner for two gated clocks that are never open together
+module psl_occ_clock_or (
+  input  logic clk0,
+  input  logic clk1,
+  output logic clk_out
+);
+
+  assign clk_out = clk0 | clk1;
+
+endmodule
