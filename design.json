@@ -5,37 +5,106 @@
     "rtl/psl_reset_sync.sv",
     "rtl/psl_clock_gate.sv",
     "rtl/psl_clock_mux.sv",
+    "rtl/psl_occ_clock_or.sv",
+    "rtl/psl_occ.sv",
     "rtl/psl_sram_256x128.sv",
     "rtl/psl_sram_256x64.sv",
     "rtl/psl_regfile_64x64.sv",
+    "rtl/psl_crc8.sv",
+    "rtl/psl_crc32.sv",
+    "rtl/psl_async_fifo.sv",
+    "rtl/psl_deframer.sv",
+    "rtl/psl_unpacker.sv",
+    "rtl/psl_link_rx.sv",
+    "rtl/psl_align_pair.sv",
+    "rtl/psl_align_bank.sv",
+    "rtl/psl_align_tags.sv",
+    "rtl/psl_align_head.sv",
+    "rtl/psl_align.sv",
+    "rtl/psl_decomp.sv",
+    "rtl/psl_adder.sv",
+    "rtl/psl_requant_loop.sv",
+    "rtl/psl_requant_lane.sv",
+    "rtl/psl_requant.sv",
+    "rtl/psl_packer.sv",
+    "rtl/psl_link_tx.sv",
+    "rtl/psl_ahb_regs.sv",
+    "rtl/psl_core_regs.sv",
     "rtl/organza_psl.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904224, "target_ns": 0.904224},
-    {"port": "link_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904224,
+      "target_ns": 0.904224
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "organza_psl_tb",
-    "files": ["tb/organza_psl_tb.sv"],
+    "files": [
+      "tb/organza_psl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/psl_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
