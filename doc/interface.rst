@@ -114,7 +114,7 @@ that count.
 ========== ===================================================================
 Flag bits  Meaning
 ========== ===================================================================
-[15:8]     tag check: CRC-8 of the tag, polynomial 0x07, initial value 0, MSB first
+[15:8]     tag check: CRC-8 of the tag, polynomial 0x07, initial value 0, MSB first; set by the head chip and forwarded unchanged
 [7:1]      reserved: forwarded as received, zero from the head chip
 [0]        no local sums: some chip of the chain had no local block for this group
 ========== ===================================================================
@@ -163,9 +163,17 @@ blocks that are held in full:
 * If no block matches, the group is sent on with zero local sums and flag bit
   0 set, and the held blocks are left alone.
 
-A block takes part in matching only when all 12 of its samples are held. A
-block is dropped when a new local sample needs its space before it was
-matched, and is counted. The adders saturate each 20-bit I and Q sum to
+A block takes part in matching only when all 12 of its samples are held. If
+several held blocks carry the group's tag, the oldest one is taken. A
+header and a local sample in the same cycle are handled header first.
+
+A block is dropped, and counted, when a new local sample needs its space
+before the block was matched. While a matched block is being read, a new
+sample that would overwrite one of its pair words not yet read is discarded
+instead, with the rest of its block, and that new block is counted as
+dropped. This keeps every matched block whole for its full hold, also when
+the group's rows arrive with idle cycles between them. A partial block that
+is discarded gives its space back. The adders saturate each 20-bit I and Q sum to
 [-524,288, 524,287]. Local sums are sign-extended from 16 bits.
 
 Requantization

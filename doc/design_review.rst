@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second time later. Each reviewer worked concrete cases through the plan
+and recomputed its budgets. The table keeps every fault that was shown with a
+failing case, the fix that went into the plan, and the test or run that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Upstream loses two groups in a row, or starts 500 cycles after the
+       combiner. Comparing the header only with the oldest and second-oldest
+       block never matches again, so every group goes out with zero local
+       sums until a core reset.
+     - serious
+     - The header tag is compared with every held block. A younger match
+       drops the older blocks and counts them. No match passes the group
+       with zero local sums and leaves the buffer alone.
+     - Bench run ``align``: skips of 2 and 30 tags, upstream late by 1,100
+       cycles then back to 240, local stream 500 cycles early. Alignment
+       protocol model.
+   * - 2
+     - After one lost upstream group, the next header matches a younger
+       block whose first pair word was not read ahead. Rows 0 and 1 are
+       added to the wrong data and leave with a good CRC.
+     - serious
+     - On a younger match the unpacker is held for two cycles while the
+       first pair word is read.
+     - Bench run ``align``: one dropped upstream group with its header on an
+       even and on an odd cycle, rows 0 and 1 checked.
+   * - 3
+     - A clipped subcarrier stores its whole clipping error (968 at exponent
+       4) and feeds it into the next subcarrier, so a run of large values
+       drives later ones into saturation.
+     - serious
+     - Only the part of the value below the quantization step is kept as
+       error.
+     - Model tests; bench run ``requant``: a clipped first subcarrier and a
+       block that doubles between symbols.
+   * - 4
+     - Two blocks share a history row. The second block reads the row before
+       the first block's write-back, then writes back the stale nibble, so
+       half of the exponents are never updated.
+     - serious
+     - A one-entry write buffer per lane. A read of the buffered row takes
+       the buffer's data, and writes are built from it.
+     - Model tests; bench run ``requant``: two symbols of index-ordered
+       blocks, every predicted exponent of the second symbol checked.
+       History protocol model.
+   * - 5
+     - The next group's history read falls on the cycle of the previous
+       block's write. Stalling would take 13 cycles a group against 12.04
+       and overflow the RX FIFO.
+     - serious
+     - The read always wins the port. The write waits in the write buffer
+       for the next free cycle.
+     - Bench run ``requant`` with 0 to 3 idle cycles between groups; an
+       assertion in the requantizer that no write-back is lost.
+   * - 6
+     - Evicting whole blocks cuts the hold below 1,024 cycles, and counting
+       86 full blocks lets a new block overwrite one that is still listed.
+     - serious
+     - Space is managed by pair words. A pair write that would overwrite the
+       oldest unread pair drops the oldest block. The tag FIFO has 88
+       entries.
+     - Bench run ``lag``: upstream lag swept from 1,000 to 1,040 cycles.
+   * - 7
+     - A 256-cycle history initialization after a core reset reads nothing
+       while up to 142 words reach a 64-word FIFO that has no full check.
+     - serious
+     - No initialization: 205 row-valid bits cleared by core reset. The RX
+       FIFO's write side checks for full, drops to the next SOF and counts.
+     - Bench run ``resets``: core reset alone in the workload; assertions
+       that no word is written into a full FIFO and no tag repeats at TX.
+   * - 8
+     - A commit by toggle depends on the parity of the commit count, so a
+       core reset alone loses the configuration and an hclk reset alone can
+       apply the reset values.
+     - serious
+     - Four-phase request and acknowledge. Neither reset alone commits, and
+       the core asks for the committed configuration after its own reset.
+     - Bench run ``resets``: one and two commits, each followed by each
+       reset alone, with the applied configuration checked.
+   * - 9
+     - The clock controller's scan leg follows ``scan_en`` directly, so an
+       edge of ``scan_en`` while ``scan_clk`` is high makes a short pulse.
+     - serious
+     - ``scan_clk`` passes a clock gate whose enable is latched while
+       ``scan_clk`` is low. The functional leg opens only after the scan leg
+       has closed.
+     - Clock controller simulation with ``scan_en`` edges 0.5, 4.0 and 4.9 ns
+       after a ``scan_clk`` edge.
+   * - 10
+     - The TX output budget leaves about 30 ps for the wire once insertion
+       delay and an RVT clock-to-output are derated.
+     - serious
+     - LVT or SLVT TX port registers, reached by 230 ps of insertion delay or
+       less on a short branch, close to their pins.
+     - Placed and post-tree timing of ``tx_data`` at SS; the insertion delay
+       report for ``link_clk``.
+   * - 11
+     - Two stacked rows of alignment macros need 172 um of core height, more
+       than the outline gives.
+     - serious
+     - One north row of four alignment pairs, history pairs on the east edge.
+     - Floorplan run; the floorplan check in CI.
+   * - 12
+     - One group per frame needs 9 words in 8.48 link cycles and overflows
+       the TX FIFO.
+     - moderate
+     - Two or more groups per frame. A write of 0 or 1 to ``GROUPS`` stores 2.
+     - Bench run ``head``: two groups per frame at full rate, and a write of
+       1 that reads back 2.
+   * - 13
+     - A Gray pointer bounded at the destination period can have its bits
+       arrive far enough apart that the reader sees a pointer two ahead.
+     - moderate
+     - Every crossing is bounded at 904 ps or less.
+     - The crossing constraints and the sign-off timing of the pointer paths
+       in every mode.
+   * - 14
+     - Growth from the synthesized netlist to the placed instance count was
+       not stated.
+     - moderate
+     - Placed instances count everything except fill and decap. ``LANES`` is
+       set from the synthesized count plus that growth.
+     - Cell counts after global placement and after hold repair, in the run
+       records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A core reset in the middle of a local block leaves the rest of that
+       block in the combiner stream. A counter that starts at zero then
+       frames every later block across two tags, and the sums go out with
+       no flag and a good CRC.
+     - serious
+     - A new block starts at every change of ``cmb_tag``. A block that ends
+       with fewer than 12 samples is discarded and counted.
+     - Bench run ``resets`` (core reset after sample 4 of a block) and run
+       ``align`` (a partial block after a tag change).
+   * - 16
+     - With different groups-per-frame settings on two chips, a TX EOF waits
+       for an RX EOF that sits behind groups that cannot pass, and the chain
+       hangs.
+     - serious
+     - A chip without ``HEAD`` ends each TX frame where its RX frame ends.
+       ``GROUPS`` is used only by the head chip, from its next frame.
+     - Bench run ``config``: RX frames of 2 and 3 groups with ``GROUPS`` set
+       to other values.
+   * - 17
+     - A header can match a block that is still being written, so four of
+       its six pair words come from 1,024 samples earlier.
+     - serious
+     - A block takes part in matching only after its sixth pair word is
+       written.
+     - Bench run ``align``: 20 idle cycles after sample 4 of a block while
+       its upstream group arrives.
+   * - 18
+     - After a core reset, traffic is accepted before the configuration is
+       reloaded, so a head chip runs as a middle chip for a while.
+     - serious
+     - ``cmb_ready`` stays low and the data path stays in reset until the
+       committed configuration has been loaded.
+     - Bench run ``resets``: core reset alone on a head chip.
+   * - 19
+     - One corrupted tag that reads as a younger block drops every older
+       block, and the following good groups find no match.
+     - serious
+     - The header carries a CRC-8 of the tag. A failing tag is treated as no
+       match and leaves the buffer alone.
+     - Bench run ``align``: a group with one tag bit flipped.

@@ -1,0 +1,319 @@
+Organza-PSL integration notes
+=============================
+
+Organza-PSL goes into the chip as one flat hard block, ``organza_psl``, built on
+ASAP7 for a core clock of 1105.92 MHz. It contains 24 SRAM macros and about
+50,000 placed instances. The outline is a 1.6:1 rectangle with the long edge
+to the south, about 280 x 175 um at the estimate. The outline is recomputed
+from the first synthesis and frozen at RTL freeze, and its final size is to
+be filled from the sign-off run. The behaviour at the ports and registers is
+in the Organza-PSL interface specification.
+
+Views
+-----
+
+The views are written by the Makefile's hand-off target, which builds the
+block from a clean checkout to GDS. That target is planned. The flow runs
+today as far as detailed placement, and the clock tree, routing and GDS stages
+come next. The layout views below are not yet built.
+
+========================= ================================================== ==================================
+View                      Content                                            State
+========================= ================================================== ==================================
+GDS                       the routed block with its SRAM macros merged       planned
+LEF                       outline, signal pins, supply pins, obstructions    planned
+Liberty timing model      one per corner: slow (SS, 0.63 V, 100 C) for       planned
+                          setup, fast (FF) for hold
+Netlist                   routed Verilog netlist, scan chains included       planned
+SPEF                      extracted parasitics of the routed block           planned
+SDC                       one per mode: ``func``, ``shift``, ``capture``     written, hand-off copy planned
+Scan-chain definitions    each chain's cells in shift order, with their      written by scan stitching,
+                          clocks and lockup latches                          hand-off copy planned
+========================= ================================================== ==================================
+
+The SDC files are the block's constraints, one for each mode, and they set
+the port budgets given below.
+
+Pins and edges
+--------------
+
+Signal pins use M5 on the south and north edges and M6 on the west and east
+edges. Pin positions are fixed in the LEF.
+
+====== ====== ========================================================== ========== =====
+Edge   Layer  Ports                                                      Clock      Pins
+====== ====== ========================================================== ========== =====
+south  M5     ``rx_data[255:0]``, ``tx_data[255:0]``, ``link_clk``,      link_clk   514
+              ``link_rst_n``
+west   M6     ``cmb_valid``, ``cmb_tag[15:0]``, ``cmb_sum[255:0]``,      core_clk   274
+              ``cmb_ready``
+north  M5     AHB-Lite (``hsel`` to ``hrdata``), ``irq``, ``hclk``,      hclk       98
+              ``hresetn``, ``core_clk``, ``core_rst_n``
+east   M6     ``scan_clk``, ``scan_en``, ``test_mode``,                  scan_clk   35
+              ``scan_in[15:0]``, ``scan_out[15:0]``
+====== ====== ========================================================== ========== =====
+
+On the south edge the RX pins take the west part in bit order, ``link_clk``
+and ``link_rst_n`` sit in the middle, and the TX pins follow to the east. The
+stretch below the exponent-history macros at the south-east corner has no
+pins. The PHY should therefore sit south of the block's west and middle
+parts, with short and matched wires to the pins.
+
+The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and
+that each output sees 5 fF. A weaker driver or a larger load at the chip
+level must be timed again with the Liberty model.
+
+Clocks and link timing
+----------------------
+
+The four clocks are asynchronous to each other. The crossings between them
+are inside the block and bounded there. The chip needs no timing relation
+between the clocks.
+
+============ ====== ========== ============ =========== =============== ========
+Clock        Edge   Period     Setup        Hold        Insertion delay Skew
+                               uncertainty  uncertainty
+============ ====== ========== ============ =========== =============== ========
+``core_clk`` north  904.224 ps 27.1 ps      8 ps        350 ps or less  80 ps
+``link_clk`` south  1,280 ps   38.4 ps      8 ps        350 ps or less  80 ps
+``hclk``     north  4,000 ps   120 ps       8 ps                        80 ps
+``scan_clk`` east   10,000 ps  300 ps       8 ps
+============ ====== ========== ============ =========== =============== ========
+
+The insertion delays count from the pin to the registers, clock controller
+included. The measured values are carried in the Liberty model and are to be
+filled from the sign-off run. The core clock is balanced over the whole block,
+and the link clock serves only the south strip with the port registers and
+the crossing FIFOs.
+
+Each budget below is the external delay that the block's SDC assumes at the
+pin.
+
+=============== ========= ========== ===========================================
+Interface       Input     Output     Counted from
+=============== ========= ========== ===========================================
+Link RX         832 ps               the ``link_clk`` edge at the block's pin
+Link TX                   832 ps     the ``link_clk`` edge at the block's pin
+Combiner        407 ps    407 ps     the mean arrival of ``core_clk`` at the
+                                     block's registers
+AHB-Lite, irq   2,000 ps  2,000 ps   the mean arrival of ``hclk``
+Test            4,000 ps  4,000 ps   the mean arrival of ``scan_clk``
+=============== ========= ========== ===========================================
+
+The link budgets count from the clock pin and not from the registers, because
+the PHY times its pins against the clock that it forwards. Inside the block
+an RX bit has 1,280 - 832 - 38.4 = 409.6 ps from its pin to its register, and
+a TX bit has the same 409.6 ps for the clock's insertion delay, the register's
+clock-to-output and the wire to its pin. To make this fit, the TX port
+registers are LVT or SLVT cells a few microns from their pins, on a short
+branch of the link clock with at most 230 ps of insertion delay. Note that the
+832 ps belong to the PHY and its wiring together. The chip's wires from the
+PHY to the block, data and ``link_clk`` alike, must come out of the PHY's
+share, and the skew between ``link_clk`` and the data at the block's pins has
+to be taken into the PHY's budget.
+
+Resets
+------
+
+``core_rst_n``, ``link_rst_n`` and ``hresetn`` are active low. Each is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain. Each must be held low for at least 64 ns with all four clocks
+running, which covers the synchronizers, the flush of each FIFO from its other
+side and 16 ``hclk`` cycles. The resets may be released in any order.
+
+=============== ===============================================================
+Reset           Effect
+=============== ===============================================================
+``core_rst_n``  Clears the core domain (alignment buffer, requantizer state,
+                history valid bits, counters, the core's copy of the
+                configuration) and flushes both FIFOs. The TX frame in flight
+                is cut, and the chip downstream closes it as failed.
+                ``cmb_ready`` stays low until the core has loaded the committed
+                configuration again, about 30 ns after the release.
+``link_rst_n``  Clears the link port registers and flushes both FIFOs. An RX
+                frame in flight is closed as failed. ``tx_data`` is all zeros
+                while the reset is low, which the chip downstream reads as an
+                invalid word.
+``hresetn``     Returns the registers to their reset values. The core keeps the
+                configuration that it was last given. ``hreadyout`` is low
+                until the hclk logic has left reset.
+=============== ===============================================================
+
+In test mode the reset synchronizers are bypassed, and each reset pin reaches
+its domain's registers directly. The full rules are in the Organza-PSL
+interface specification, Resets.
+
+Configuration
+-------------
+
+Software configures each chip of the chain over AHB-Lite. The registers are
+in the Organza-PSL interface specification, Registers. A configuration is
+staged in CONFIG and handed to the core by a commit:
+
+1. Write CONFIG (0x04) with ``HEAD``, ``COEF``, ``DEFEXP`` and ``GROUPS``.
+2. Read COMMIT (0x08) until bit 0 reads 0.
+3. Write 1 to COMMIT. Bit 0 then reads 1 for about 20 ns, until the core holds
+   the new configuration, and APPLIED (0x0C) shows what was committed.
+
+Step 2 is needed because a write to COMMIT while it is busy is ignored. After
+a core reset the block loads APPLIED into the core by itself, and COMMIT reads
+busy while it does so. After ``hresetn`` alone, CONFIG and APPLIED return to
+their reset values while the core keeps its last configuration. Software must
+then commit its configuration again, or a later core reset would load the
+reset values.
+
+``GROUPS`` matters only on the head chip (``HEAD`` = 1). The other chips
+forward frames as they arrive. The core takes ``COEF`` and ``DEFEXP`` from the
+next group header at the requantizer and ``GROUPS`` from the next frame that
+the head chip starts. A change of ``HEAD`` takes effect between frames, so the
+frame in progress is finished from its old source.
+
+For example, a head chip with four groups per frame, ``COEF`` = 2 and
+``DEFEXP`` = 6 is given CONFIG = 0x00000465. The three chips downstream can
+take 0x00000264, with the same ``COEF`` and ``DEFEXP``, in which ``GROUPS``
+keeps its reset value of 2 and is unused.
+
+Power grid and IR drop
+----------------------
+
+The block has one supply pair, VDD and VSS. Its grid runs from the standard-cell
+rails up to straps on the top two layers, and the LEF gives VDD and VSS as
+pins on M9. Signals and clocks use M1 to M7 only.
+
+========= ==================================================================
+Layer     Use
+========= ==================================================================
+M1, M2    rails along the standard-cell rows
+M5, M6    stripes in the platform's pattern
+M5        straps over each macro, down to its M4 supply pins
+M7        sparse straps that carry the top grid down to M6
+M8, M9    straps on top, M9 holding the block's supply pins
+========= ==================================================================
+
+The feed points of the block's IR analysis are the chip's bumps over the
+block. We plan with the bumps of each rail 50 um apart. This pitch is a
+planning figure and belongs to the chip's bump plan. If the bump plan gives a
+coarser pitch over the block, the block's analysis must be run again with it.
+
+Static IR drop is analysed at the workload's power. The SRAM figures are
+estimates.
+
+============================== ====== ======= =====================================
+Load                           Count  Each    Total
+============================== ====== ======= =====================================
+256x128 SRAM (alignment)       8      3 mW    24 mW
+256x64 SRAM (history)          8      0.5 mW  4 mW
+64x64 register file (FIFOs)    8      1.5 mW  12 mW
+Standard cells                                to be filled from the sign-off run
+Block                                         to be filled from the sign-off run
+============================== ====== ======= =====================================
+
+The limit is a static drop of 2% on VDD and 2% on VSS (12.6 mV at 0.63 V).
+The drops of the levels in a hierarchy add. The block is held to 2% at its own
+feed points, and the chip's grid above the bumps is outside this budget. The
+chip must keep its drop, down to the bumps, within what its limit leaves
+after the block's 2%. The block's result is to be filled from the sign-off
+run.
+
+Test
+----
+
+``test_mode`` is a static input, 0 in operation and 1 in scan shift and
+capture. The clock multiplexers that it drives are plain multiplexers, and a
+change while the clocks run can cut a pulse. A change back to functional mode
+must be followed by the three resets.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 16 scan chains of equal length within 5%, stitched by location
+after the first global placement. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. Each chain starts and ends on hclk registers, which run on
+``scan_clk`` in both test modes, so the scan ports see no other clock. The
+registers in between are ordered by clock (link, core, then hclk) and by
+location, and cut into 16 equal parts. A lockup latch stands at each change of
+clock tree. It is open while the launching clock is low and holds the bit for
+half a cycle.
+
+Each scan flop drives the next scan input from its inverting output (QN).
+The pattern generator must count one inversion for each flop of a chain. The
+lockup latches do not invert. ``scan_out`` is gated with ``test_mode`` and
+reads low when ``test_mode`` is 0.
+
+The clock controllers' flops and the reset synchronizers are not on the
+chains, and no chain ends on a synchronizer's first stage. The chain lengths
+and the number of lockup latches are to be filled from the sign-off run.
+
+Clock controller protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock controller sits at each of the ``core_clk`` and ``link_clk`` pins.
+With ``test_mode`` = 0 it passes its functional clock straight through. With
+``test_mode`` = 1 it joins two gated legs. On the scan leg, ``scan_clk``
+passes a clock gate whose enable is ``scan_en``, latched while ``scan_clk`` is
+low, so ``scan_en`` may change at any time in the ``scan_clk`` cycle without
+making a partial pulse. On the functional leg a second gate passes the
+functional clock for capture. The two legs are never open together. ``hclk``
+is replaced by ``scan_clk`` whenever ``test_mode`` is 1.
+
+=========== ============= =========== ================================= ===========================
+Mode        ``test_mode`` ``scan_en`` Core and link registers           hclk registers
+=========== ============= =========== ================================= ===========================
+``func``    0             0           ``core_clk``, ``link_clk``        ``hclk``
+``shift``   1             1           ``scan_clk``                      ``scan_clk``
+``capture`` 1             0           two functional pulses each        one ``scan_clk`` pulse
+=========== ============= =========== ================================= ===========================
+
+The scan leg closes when its latch holds ``scan_en`` low. That is at the fall
+of ``scan_en`` if ``scan_clk`` is low then, and otherwise at the next fall of
+``scan_clk``, after the last scan pulse has ended. The controller synchronizes
+the closing into its functional clock through two flops and then opens the
+functional gate for exactly two functional pulses, one functional period
+apart. The second pulse ends at most 6.5 functional periods after the scan
+leg closes: 3 to synchronize, 1 to start, and 2 pulses with a high phase.
+
+============ ================= ==============
+Clock        Functional period Second pulse
+                               ends within
+============ ================= ==============
+``core_clk`` 904.224 ps        5.9 ns
+``link_clk`` 1,280 ps          8.3 ns
+============ ================= ==============
+
+The capture pulse of ``scan_clk`` and the next rise of ``scan_en`` must both
+wait until the link controller is done, 8.3 ns after the scan leg closes. At
+the 100 MHz scan clock this gives the tester the following rules:
+
+* ``core_clk`` and ``link_clk`` run at their functional periods throughout
+  test mode, because they make the capture pulses.
+* ``scan_en`` falls within one ``scan_clk`` period after the last shift pulse.
+* The tester leaves at least one empty ``scan_clk`` cycle, with no pulse,
+  after the last shift pulse before the capture pulse.
+* ``scan_en`` stays low through the rising edge of the capture pulse and
+  rises after it. Otherwise the capture pulse would pass the scan leg and
+  shift the registers instead of capturing.
+
+A capture then runs as follows, with time counted from the rise of the last
+shift pulse:
+
+=========== ===================================================================
+Time        Event
+=========== ===================================================================
+0 ns        rise of the last shift pulse
+0 to 10 ns  ``scan_en`` falls, and the scan leg closes at 5 ns or at the fall,
+            whichever is later
+10 ns       empty cycle, no pulse
+by 18.3 ns  both ``link_clk`` pulses have ended (``core_clk`` by 15.9 ns)
+20 ns       capture pulse of ``scan_clk``, which clocks the hclk registers
+after 20 ns ``scan_en`` rises
+30 ns       first shift pulse of the unload
+=========== ===================================================================
+
+The pulses of the two controllers have no fixed phase to each other. In
+capture every path inside ``core_clk`` or ``link_clk`` is timed, and the
+paths between domains carry exceptions. The patterns must therefore not rely
+on captures across domains.
+
+The controllers' flops have no reset. They clear themselves within four
+functional cycles once ``scan_en`` is high and the functional clocks run,
+which the first chain load gives with a wide margin.
