@@ -74,14 +74,23 @@
   ],
   "bench": {
     "top": "organza_psl_tb",
-    "files": [
-      "tb/organza_psl_tb.sv"
-    ],
+    "files": ["tb/psl_tb_pkg.sv", "tb/organza_psl_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=align",
+      "+test=link",
+      "+test=lagsweep",
+      "+test=head",
+      "+test=regs",
+      "+test=resets",
+      "+test=coreload",
+      "+test=history +seed=3",
+      "+test=minreset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=minreset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=minreset +seed=3 +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "timescale": "1ns/1ps"
   },
@@ -94,7 +103,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -33,10 +33,13 @@ Transmitter    ``psl_link_tx``   packer with CRC-32, TX FIFO, FILL insertion,
 
 Every beat carries its group's tag, flags and exponents. The first beat of a
 group is its header and row 0 together, so a group passes any unit in 12
-cycles. An end-of-frame marker beat follows the last group of each frame and
+cycles. An end-of-frame marker follows the last group of each frame and
 carries the RX frame's CRC result, so the TX EOF waits for it without any
-count of groups on the TX side. The only backpressure is a two-cycle hold
-from the alignment buffer to the unpacker after a younger match.
+count of groups on the TX side. The marker rides on the first beat of the
+next frame when that beat is ready in the same cycle, and otherwise takes an
+idle cycle of its own, so frames can follow each other without a gap. The
+only backpressure is a two-cycle hold from the alignment buffer to the
+unpacker after a younger match.
 
 Combining
 ~~~~~~~~~

@@ -249,8 +249,9 @@ module psl_align #(
   logic [7:0]  hs_check;
   logic        hs_idle;
   logic        up_open;
-  logic        up_open_next;
+  logic        up_end;
   logic        up_between;
+  logic        up_cut;
 
   assign head_enable = src_head & cfg_head;
   assign head_ready  = (count != '0) & head_complete & !inflight & ((read_offset != 3'd0) | (read & !read_offset[0]));
@@ -273,24 +274,24 @@ module psl_align #(
     .idle        (hs_idle)
   );
 
-  always_comb begin
-    up_open_next = up_open;
-    if (up_valid & up_first & up_sof) begin
-      up_open_next = 1'b1;
-    end
-    if (up_valid & up_eof) begin
-      up_open_next = 1'b0;
-    end
-  end
-
-  assign up_between = !up_open_next;
+  // Upstream frame boundaries: a marker ends the frame before its beat, and
+  // a first beat with sof opens the next one, also in the marker's beat.
+  // Leaving for the head source on a merged beat passes its marker and drops
+  // its row, since the frame that row opens is not forwarded.
+  assign up_end     = up_valid & up_eof;
+  assign up_between = up_end | (!up_open & !(up_valid & up_first & up_sof));
+  assign up_cut     = !src_head & cfg_head & up_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_open  <= 1'b0;
       src_head <= 1'b0;
     end else begin
-      up_open <= up_open_next;
+      if (up_valid & up_first & up_sof) begin
+        up_open <= 1'b1;
+      end else if (up_end) begin
+        up_open <= 1'b0;
+      end
       if (src_head ? (hs_idle & !hs_valid & !head_enable) : up_between) begin
         src_head <= cfg_head;
       end
@@ -309,9 +310,9 @@ module psl_align #(
   logic [16*LANES-1:0] in_row;
 
   assign in_valid    = src_head ? hs_valid : up_valid;
-  assign in_first    = src_head ? hs_first : up_first;
+  assign in_first    = src_head ? hs_first : up_first & !up_cut;
   assign in_last     = src_head ? hs_last : up_last;
-  assign in_sof      = src_head ? hs_sof : up_sof;
+  assign in_sof      = src_head ? hs_sof : up_sof & !up_cut;
   assign in_eof      = src_head ? hs_eof : up_eof;
   assign in_ok       = src_head ? 1'b1 : up_ok;
   assign compare_tag = src_head ? hs_tag : up_tag;
@@ -421,7 +422,7 @@ module psl_align #(
       if (in_valid) begin
         s1_valid <= 1'b1;
         s1_wait  <= slow;
-        if (!in_eof) begin
+        if (in_first | !in_eof) begin
           row_count <= in_first ? 4'd1 : row_count + 4'd1;
         end
       end
@@ -450,11 +451,13 @@ module psl_align #(
   end
 
   // read progress of the matched block
+  logic       s1_carries_row;
   logic       row_move;
   logic       head_changes;
   logic [2:0] offset_next;
 
-  assign row_move        = move & !s1_eof & group_match;
+  assign s1_carries_row  = s1_first | !s1_eof;
+  assign row_move        = move & s1_carries_row & group_match;
   assign rows_taken_next = rows_taken + {3'd0, row_move};
   assign head_changes    = pop_head | take;
 
@@ -502,7 +505,7 @@ module psl_align #(
   logic [3:0] al_select;
   logic [3:0] s1_select;
 
-  assign s1_select = (!s1_eof & group_match) ? (4'd1 << s1_index) : 4'd0;
+  assign s1_select = (s1_carries_row & group_match) ? (4'd1 << s1_index) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,7 +529,7 @@ module psl_align #(
     if (move) begin
       al_ok    <= s1_ok;
       al_tag   <= s1_tag;
-      al_flags <= {s1_flags[15:1], s1_flags[0] | (!s1_eof & !group_match)};
+      al_flags <= {s1_flags[15:1], s1_flags[0] | (s1_carries_row & !group_match)};
       al_exp   <= s1_exp;
       al_row   <= s1_row;
     end

@@ -1,4 +1,6 @@
-// Head-chip source: one group per complete local block, GROUPS groups per frame
+// Head-chip source: one group per complete local block, GROUPS groups per
+// frame. The end-of-frame marker rides on the next frame's first beat when a
+// block is ready right after the last row, and goes alone otherwise.
 module psl_align_head (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,7 +43,7 @@ module psl_align_head (
   );
 
   assign idle        = (state == IDLE);
-  assign start_group = !hold & block_ready & ((state == WAIT) | ((state == IDLE) & enable));
+  assign start_group = !hold & block_ready & ((state == WAIT) | (((state == IDLE) | (state == CLOSE)) & enable));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,10 +66,11 @@ module psl_align_head (
       if (start_group) begin
         out_valid <= 1'b1;
         out_first <= 1'b1;
-        out_sof   <= (state == IDLE);
+        out_sof   <= (state != WAIT);
+        out_eof   <= (state == CLOSE);
         row       <= 4'd1;
         state     <= ROWS;
-        if (state == IDLE) begin
+        if (state != WAIT) begin
           groups <= cfg_groups;
           sent   <= 8'd0;
         end

@@ -227,14 +227,19 @@ module psl_packer #(
     end
 
     // A beat may only write into slots that are free or leave this cycle.
-    place        = in_valid && !in_eof && (frame_open || start);
+    // A first beat with the marker closes the frame above and then opens
+    // the next one with its row.
+    place        = (in_valid && !in_eof && frame_open) || start;
     place_half   = fill_half_next;
     place_offset = fill_offset_next;
     place_end    = 5'(place_offset) + beat_units;
     carry        = place_end > 5'(WORD);
     overflow     = place && (pick(ready_next, place_half) ||
                              (carry && pick(ready_next, next_half(place_half))));
-    place_base   = 6'(WORD) * 6'(place_half) + 6'(place_offset);
+    // Start of the beat in the ring from registers only, for an open frame
+    // and for a frame end, so the adder stays off the path from the beat.
+    place_base   = close ? 6'(WORD) * 6'((fill_offset != 4'd0) ? next_half(fill_half) : fill_half) :
+                           6'(WORD) * 6'(fill_half) + 6'(fill_offset);
 
     if (place && !overflow) begin
       if (place_end >= 5'(WORD)) begin

@@ -43,8 +43,9 @@ module psl_requant #(
   logic       header_in_range;
   logic       header_row_written;
 
+  // a first beat may also carry the previous frame's marker
   assign header = in_valid & in_first;
-  assign row_beat = in_valid & ~in_eof;
+  assign row_beat = in_valid & (in_first | ~in_eof);
   assign header_row = in_tag[11:4];
   assign header_in_range = (in_tag[11:0] <= LAST_INDEX);
 
@@ -83,12 +84,14 @@ module psl_requant #(
 
   // pipeline control
   logic valid_1;
+  logic row_1;
   logic first_1;
   logic last_1;
   logic sof_1;
   logic eof_1;
   logic ok_1;
   logic valid_2;
+  logic row_2;
   logic first_2;
   logic last_2;
   logic sof_2;
@@ -98,12 +101,14 @@ module psl_requant #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_1   <= 1'b0;
+      row_1     <= 1'b0;
       first_1   <= 1'b0;
       last_1    <= 1'b0;
       sof_1     <= 1'b0;
       eof_1     <= 1'b0;
       ok_1      <= 1'b0;
       valid_2   <= 1'b0;
+      row_2     <= 1'b0;
       first_2   <= 1'b0;
       last_2    <= 1'b0;
       sof_2     <= 1'b0;
@@ -117,12 +122,14 @@ module psl_requant #(
       out_ok    <= 1'b0;
     end else begin
       valid_1   <= in_valid;
+      row_1     <= row_beat;
       first_1   <= header;
       last_1    <= in_valid & in_last;
       sof_1     <= in_valid & in_sof;
       eof_1     <= in_valid & in_eof;
       ok_1      <= in_valid & in_ok;
       valid_2   <= valid_1;
+      row_2     <= row_1;
       first_2   <= first_1;
       last_2    <= last_1;
       sof_2     <= sof_1;
@@ -241,8 +248,8 @@ module psl_requant #(
       .predict_default       (~predict_in_range),
       .default_exponent      (group_defexp),
       .coef                  (group_coef),
-      .loop_row              (valid_1 & ~eof_1),
-      .quant_row             (valid_2 & ~eof_2),
+      .loop_row              (row_1),
+      .quant_row             (row_2),
       .build                 (build),
       .build_nibble          (group_index[3:0]),
       .ram_ce                (ram_ce),

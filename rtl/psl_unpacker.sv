@@ -1,8 +1,9 @@
 // Unpacker: turns the deframer's DATA units into group beats. Units are
 // appended behind the ones held and every beat takes its units from the
-// front, so a beat can leave in the same cycle in which a word arrives. An
-// end item waits until the held units can give no further beat, then a cut
-// group is completed with zero rows and the eof marker follows.
+// front, so a beat can leave in the same cycle in which a word arrives. The
+// end-of-frame marker leaves after the frame's last row, on the next frame's
+// first beat when that is ready, else alone. A cut group is first completed
+// with zero rows.
 module psl_unpacker #(
   parameter int LANES = 8
 ) (
@@ -38,31 +39,36 @@ module psl_unpacker #(
   localparam int HEAD      = 2 + EXP_UNITS;
   localparam int FIRST     = HEAD + LANES;
   localparam int WORD      = 15;
-  localparam int SLOTS     = FIRST - 1 + WORD;
+  // One beat more than a word and a first beat need, so the end of a frame
+  // can drain while its EOF and the next SOF pass the deframer.
+  localparam int SLOTS     = FIRST - 1 + WORD + LANES;
+  localparam int CW        = $clog2(SLOTS + 1);
 
-  logic [15:0] held [SLOTS];
-  logic [4:0]  count;
-  logic [3:0]  row;
-  logic        closing;
-  logic        close_ok;
-  logic        sof_next;
+  logic [15:0]   held [SLOTS];
+  logic [CW-1:0] count;
+  logic [3:0]    row;
+  logic          ending;
+  logic          zeroing;
+  logic          close_ok;
+  logic          sof_next;
 
-  // beat from the front of the held units
-  logic [4:0] need;
-  logic       emit_data;
-  logic       emit_zero;
-  logic       emit_marker;
-  logic [4:0] used;
-  logic [4:0] left;
-  logic [3:0] row_next;
-  logic [4:0] need_next;
+  // Every decision below assumes up_hold low, and up_hold only gates the
+  // state updates, so it stays off the long paths through the held units.
+  logic [CW-1:0] need;
+  logic          emit_data;
+  logic          emit_zero;
+  logic          emit_marker;
+  logic [CW-1:0] used;
+  logic [CW-1:0] left;
+  logic [3:0]    row_next;
+  logic [CW-1:0] need_next;
 
-  assign need        = (row == 4'd0) ? 5'(FIRST) : 5'(LANES);
-  assign emit_zero   = !up_hold && closing && (row != 4'd0);
-  assign emit_marker = !up_hold && closing && (row == 4'd0);
-  assign emit_data   = !up_hold && !closing && (count >= need);
-  assign used        = emit_data ? need : 5'd0;
-  assign left        = emit_marker ? 5'd0 : count - used;
+  assign need        = (row == 4'd0) ? CW'(FIRST) : CW'(LANES);
+  assign emit_zero   = zeroing;
+  assign emit_data   = !zeroing && (count >= need);
+  assign emit_marker = ending && !zeroing && (row == 4'd0);
+  assign used        = emit_data ? need : '0;
+  assign left        = count - used;
 
   always_comb begin
     row_next = row;
@@ -71,24 +77,52 @@ module psl_unpacker #(
     end
   end
 
-  assign need_next = (row_next == 4'd0) ? 5'(FIRST) : 5'(LANES);
+  assign need_next = (row_next == 4'd0) ? CW'(FIRST) : CW'(LANES);
 
-  // items: a word needs room behind the units left, an end needs the units
-  // left to be too few for another beat
+  // units still owed to the group in progress
+  logic [6:0] owed;
+  logic       whole;
+
+  assign owed  = (row == 4'd0) ? 7'd0 : (7'd12 - 7'(row)) * 7'(LANES);
+  assign whole = 7'(count) == owed;
+
+  // Items. An end is taken as soon as the units held are exactly the rest of
+  // the group, so the next frame's words can follow them in while the group
+  // drains and its first beat can carry the marker. Otherwise the end waits
+  // until the units left can give no further beat, and the cut group is
+  // completed with zero rows. A word needs room behind the units left.
   logic take_data;
   logic take_end;
+  logic take_cut;
+  logic room_idle;
+  logic room_beat;
 
-  assign take_data = !up_hold && item_valid && !item_end && (!closing || emit_marker) &&
-                     (left <= 5'(SLOTS - WORD));
-  assign take_end  = !up_hold && item_valid && item_end && !closing && (left < need_next);
-  assign item_take = take_data || take_end;
+  assign room_idle = 7'(count) + 7'(item_count) <= 7'(SLOTS);
+  assign room_beat = 7'(count) + 7'(item_count) <= 7'(SLOTS) + 7'(need);
+  assign take_data = item_valid && !item_end && (emit_data ? room_beat : room_idle);
+  assign take_end  = item_valid && item_end && !ending && (whole || (left < need_next));
+  assign take_cut  = take_end && !whole;
+  assign item_take = !up_hold && (take_data || take_end);
 
   // shift out and append
-  logic [15:0] word_unit [WORD];
-  logic [15:0] held_next [SLOTS];
+  logic [15:0]      word_unit [WORD];
+  logic [15:0]      held_next [SLOTS];
+  logic [CW-1:0]    left_beat;
+  logic [SLOTS-1:0] append_at;
 
   for (genvar u = 0; u < WORD; u++) begin : g_word_unit
     assign word_unit[u] = item_units[239-16*u -: 16];
+  end
+
+  // An item's units are written behind the units left whether it is taken
+  // or not, since nothing beyond the count is read. This keeps the item and
+  // the room check off the path into the held units.
+  assign left_beat = count - need;
+
+  always_comb begin
+    for (int c = 0; c < SLOTS; c++) begin
+      append_at[c] = item_valid && (emit_data ? (left_beat == CW'(c)) : (count == CW'(c)));
+    end
   end
 
   always_comb begin
@@ -99,10 +133,8 @@ module psl_unpacker #(
       end else if (emit_data && (row != 4'd0) && (s + LANES < SLOTS)) begin
         held_next[s] = held[s + LANES];
       end
-      // Units beyond the word's count land behind the new count, where they
-      // are never read and are overwritten by the next word.
-      for (int c = 0; c <= SLOTS - WORD; c++) begin
-        if (take_data && (left == 5'(c)) && (s >= c) && (s - c < WORD)) begin
+      for (int c = 0; c < SLOTS; c++) begin
+        if (append_at[c] && (s >= c) && (s - c < WORD)) begin
           held_next[s] = word_unit[s - c];
         end
       end
@@ -110,7 +142,9 @@ module psl_unpacker #(
   end
 
   always_ff @(posedge clk) begin
-    held <= held_next;
+    if (!up_hold) begin
+      held <= held_next;
+    end
   end
 
   // control state
@@ -118,17 +152,24 @@ module psl_unpacker #(
     if (!rst_n) begin
       count    <= '0;
       row      <= '0;
-      closing  <= 1'b0;
+      ending   <= 1'b0;
+      zeroing  <= 1'b0;
       close_ok <= 1'b0;
       sof_next <= 1'b0;
-    end else begin
-      count <= left + (take_data ? 5'(item_count) : 5'd0);
+    end else if (!up_hold) begin
+      count <= take_cut ? '0 : left + (take_data ? CW'(item_count) : '0);
       row   <= row_next;
       if (take_end) begin
-        closing  <= 1'b1;
-        close_ok <= item_ok && (row_next == 4'd0) && (left == 5'd0);
-      end else if (emit_marker) begin
-        closing <= 1'b0;
+        ending   <= 1'b1;
+        zeroing  <= take_cut && (row_next != 4'd0);
+        close_ok <= item_ok && whole;
+      end else begin
+        if (emit_marker) begin
+          ending <= 1'b0;
+        end
+        if (emit_zero && (row == 4'd11)) begin
+          zeroing <= 1'b0;
+        end
       end
       if (take_data && item_sof) begin
         sof_next <= 1'b1;
@@ -140,7 +181,7 @@ module psl_unpacker #(
 
   // Output beat. up_hold is known only in its own cycle, so a beat already
   // in the output register is hidden while up_hold is high and stays there
-  // until it can be taken.
+  // until it can be taken. A merged beat carries the marker and row 0.
   logic beat_valid;
 
   assign up_valid = beat_valid && !up_hold;
@@ -155,7 +196,7 @@ module psl_unpacker #(
       up_ok        <= 1'b0;
       ev_crc_error <= 1'b0;
     end else begin
-      ev_crc_error <= emit_marker && !close_ok;
+      ev_crc_error <= !up_hold && emit_marker && !close_ok;
       if (!up_hold) begin
         beat_valid <= emit_data || emit_zero || emit_marker;
         up_first   <= emit_data && (row == 4'd0);
@@ -168,14 +209,14 @@ module psl_unpacker #(
   end
 
   always_ff @(posedge clk) begin
-    if (emit_data && (row == 4'd0)) begin
+    if (!up_hold && emit_data && (row == 4'd0)) begin
       up_tag   <= held[0];
       up_flags <= held[1];
       for (int k = 0; k < LANES; k++) begin
         up_exp[4*k +: 4] <= held[2 + k / 4][15 - 4 * (k % 4) -: 4];
       end
     end
-    if (emit_data || emit_zero) begin
+    if (!up_hold && (emit_data || emit_zero)) begin
       for (int k = 0; k < LANES; k++) begin
         if (emit_zero) begin
           up_row[16*k +: 16] <= '0;

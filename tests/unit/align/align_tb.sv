@@ -131,6 +131,8 @@ module align_tb;
   int ev_tag_error_count;
   int matched_tags [$];
   int head_frames;
+  int merged_markers;
+  int head_lag [$];
   int head_groups_in_frame;
   int head_frame_sizes [$];
 
@@ -222,15 +224,21 @@ module align_tb;
       offer_last  <= 1'b0;
       offer_sof   <= 1'b0;
       offer_eof   <= 1'b0;
-      if (up_index == 13) begin
+      // a pending marker rides on the next group's first beat when that
+      // group is due in the same cycle, else it goes alone
+      if (up_index == 13 && !(up_group < groups && cycle + 1 >= group_at[up_group])) begin
         offer_valid <= 1'b1;
         offer_eof   <= 1'b1;
         up_index    <= 0;
         up_in_frame <= 0;
-      end else if (up_group < groups && up_index == 0 && cycle + 1 >= group_at[up_group]) begin
+      end else if (up_group < groups && (up_index == 0 || up_index == 13) && cycle + 1 >= group_at[up_group]) begin
         offer_valid <= 1'b1;
         offer_first <= 1'b1;
-        offer_sof   <= (up_in_frame == 0);
+        offer_eof   <= (up_index == 13);
+        offer_sof   <= (up_in_frame == 0) || (up_index == 13);
+        if (up_index == 13) begin
+          up_in_frame <= 0;
+        end
         offer_tag   <= group_tag[up_group];
         offer_flags <= {crc8(group_tag[up_group]) ^ (group_bad[up_group] ? 8'h10 : 8'h00), 7'd5, 1'b0};
         offer_exp   <= {LANES{4'(up_group % 13)}};
@@ -285,7 +293,7 @@ module align_tb;
         int    sent_at;
         if (switch_test) begin
           if (al_first || al_eof) begin
-            seen_kind.push_back(al_eof ? 2 : (al_sof ? 1 : 0));
+            seen_kind.push_back(al_eof ? (al_first ? 3 : 2) : (al_sof ? 1 : 0));
             seen_tag.push_back(int'(al_tag));
             seen_low.push_back(int'(al_flags[7:0]));
           end
@@ -302,7 +310,7 @@ module align_tb;
                 || expected.eof != al_eof) begin
               fail($sformatf("beat kind differs: tag %0d", expected.tag));
             end
-            if (!al_eof && (expected.tag != al_tag || expected.flags[15:1] != al_flags[15:1]
+            if ((!al_eof || al_first) && (expected.tag != al_tag || expected.flags[15:1] != al_flags[15:1]
                 || expected.exp != 32'(al_exp) || expected.row != 128'(al_row))) begin
               fail($sformatf("beat fields differ: tag %0d", expected.tag));
             end
@@ -310,22 +318,29 @@ module align_tb;
               fail("eof ok differs");
             end
             if (cycle - sent_at > latency_max) latency_max = cycle - sent_at;
-            if (!al_eof && !al_flags[0] && (cycle - sent_at > fast_latency_max) && stall_run == 0
+            if ((!al_eof || al_first) && !al_flags[0] && (cycle - sent_at > fast_latency_max) && stall_run == 0
                 && hold_cycles == 0) begin
               fast_latency_max = cycle - sent_at;
             end
           end
         end
 
+        // a marker on a first beat ends the frame before that beat's row
         if (al_eof) begin
-          if (al_first || al_last) fail("eof marker with row flags");
+          if (al_last || (al_first && !al_sof)) fail("eof marker with row flags");
+          if (in_group) fail("eof marker inside a group");
+          if (al_first) merged_markers++;
           if (cfg_head && !switch_test) begin
             if (!al_ok) fail("head frame closed without ok");
             head_frame_sizes.push_back(head_groups_in_frame);
             head_groups_in_frame = 0;
           end
-        end else begin
+        end
+        if (!al_eof || al_first) begin
           if (al_first) begin
+            if (cfg_head && !switch_test && int'(al_tag) < blocks) begin
+              head_lag.push_back(cycle - block_at[al_tag]);
+            end
             if (in_group) fail("header inside a group");
             in_group        = 1'b1;
             row_out         = 0;
@@ -412,6 +427,8 @@ module align_tb;
     sent_cycles.delete();
     head_groups_in_frame = 0;
     head_frame_sizes.delete();
+    head_lag.delete();
+    merged_markers = 0;
     in_group = 1'b0;
     cycle = 0;
     @(posedge clk);
@@ -655,6 +672,34 @@ module align_tb;
     report("head mode, GROUPS 4 then 2");
     check(head_frame_sizes.size() == 9 && head_frame_sizes[0] == 4, "GROUPS sampled at frame start");
     check(matched == 20, "head mode groups after GROUPS change");
+
+    // head mode at the full combiner rate, a block every 12 cycles: the
+    // groups must keep pace, so the lag behind each block stays fixed and
+    // nothing is dropped
+    for (int size = 2; size <= 3; size++) begin
+      int lag_min;
+      int lag_max;
+      reset_all();
+      cfg_head   <= 1'b1;
+      cfg_groups <= 8'(size);
+      local_stream(2400);
+      run_until_done();
+      repeat (100) @(posedge clk);
+      report($sformatf("head mode full rate, %0d groups a frame", size));
+      lag_min = 1 << 30;
+      lag_max = 0;
+      foreach (head_lag[i]) begin
+        if (head_lag[i] < lag_min) lag_min = head_lag[i];
+        if (head_lag[i] > lag_max) lag_max = head_lag[i];
+      end
+      $display("  %0d cycles, %0d frames, %0d markers on a first beat, lag %0d to %0d cycles",
+               cycle, head_frame_sizes.size(), merged_markers, lag_min, lag_max);
+      check(matched == 2400 && ev_dropped_count == 0 && ev_nomatch_count == 0, "full rate head mode drops");
+      check(head_frame_sizes.size() == 2400 / size, "full rate head frame count");
+      foreach (head_frame_sizes[i]) check(head_frame_sizes[i] == size, "full rate head frame size");
+      check(head_lag.size() == 2400 && lag_max - lag_min <= 1, "full rate head groups fall behind the blocks");
+      check(merged_markers >= 2400 / size - 1, "full rate head markers not merged");
+    end
     cfg_head <= 1'b0;
     up_mode  <= 1'b1;
 
@@ -676,15 +721,18 @@ module align_tb;
     run_until_done();
     repeat (200) @(posedge clk);
     report("switch to head mode in a frame");
-    // frames 0 to 3 and 4 to 7 from upstream, then head frames from block 8
-    check(seen_kind.size() > 12, "switch: too few beats");
-    if (seen_kind.size() > 12) begin
-      for (int i = 0; i < 10; i++) begin
-        check(seen_kind[i] == ((i == 4 || i == 9) ? 2 : ((i == 0 || i == 5) ? 1 : 0)), $sformatf("switch: beat %0d kind", i));
+    // frames 0 to 3 and 4 to 7 from upstream, the second opened on the
+    // first one's marker; the marker of the second arrives on group 8's first
+    // beat, which is dropped, and head frames follow from block 8
+    // (kinds: 0 first beat, 1 with sof, 2 marker alone, 3 marker with sof)
+    check(seen_kind.size() > 11, "switch: too few beats");
+    if (seen_kind.size() > 11) begin
+      for (int i = 0; i < 9; i++) begin
+        check(seen_kind[i] == ((i == 8) ? 2 : (i == 4) ? 3 : (i == 0) ? 1 : 0), $sformatf("switch: beat %0d kind", i));
         if (seen_kind[i] != 2) check(seen_low[i] == 8'h0A, $sformatf("switch: beat %0d not from upstream", i));
       end
-      check(seen_kind[10] == 1 && seen_tag[10] == 8 && seen_low[10] == 0, "switch: head frame does not start at block 8");
-      check(seen_kind[11] == 0 && seen_tag[11] == 9 && seen_kind[12] == 2, "switch: second head group");
+      check(seen_kind[9] == 1 && seen_tag[9] == 8 && seen_low[9] == 0, "switch: head frame does not start at block 8");
+      check(seen_kind[10] == 0 && seen_tag[10] == 9 && seen_kind[11] >= 2, "switch: second head group");
     end
     check(hold_cycles == 0, "switch: stall");
     switch_test = 1'b0;

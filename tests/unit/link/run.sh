@@ -24,7 +24,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$rtl/models/fakeregfile_64x64.sv" \
   --top-module tb_link -Mdir obj_link > build_link.log 2>&1 || status=1
 
-for test in loopback fullrate crcflip sofcut invalid txedge overflow flush; do
+for test in loopback fullrate fullrate3 crcflip sofcut invalid txedge overflow flush; do
   for seed in 1 2 3; do
     ./obj_link/Vtb_link +verilator+quiet +test=$test +seed=$seed > "$test.$seed.log" 2>&1
     # the simulator adds its own closing lines, each starting with "- "

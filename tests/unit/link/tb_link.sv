@@ -136,35 +136,11 @@ module tb_link;
   logic   frame_bad [int];
   logic   generator_done = 1'b0;
 
-  // generator
-  task automatic beat(input logic first, input logic last, input logic sof,
-                      input group_t g, input int r);
-    in_valid <= 1'b1;
-    in_first <= first;
-    in_last  <= last;
-    in_sof   <= sof;
-    in_eof   <= 1'b0;
-    in_tag   <= g.tag;
-    in_flags <= g.flags;
-    in_exp   <= g.exp;
-    in_row   <= g.rows[r];
-    @(posedge core_clk);
-    in_valid <= 1'b0;
-    in_first <= 1'b0;
-    in_sof   <= 1'b0;
-    in_last  <= 1'b0;
-  endtask
-
-  task automatic idle_gap();
-    int gap;
-    gap = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
-    if (gap_max > 0 && $urandom_range(99, 0) < 70) begin
-      gap = 0;
-    end
-    repeat (gap) @(posedge core_clk);
-  endtask
-
-  logic [15:0] next_tag = 16'h0000;
+  // generator: a frame's marker waits for the next beat and rides on it
+  // when that beat opens a frame, else it goes alone in the first free cycle
+  logic marker_pending = 1'b0;
+  logic marker_pending_ok = 1'b0;
+  int   merged_markers = 0;
 
   task automatic marker(input logic ok);
     in_valid <= 1'b1;
@@ -175,6 +151,56 @@ module tb_link;
     in_eof   <= 1'b0;
     in_ok    <= 1'b0;
   endtask
+
+  task automatic flush_marker();
+    if (marker_pending) begin
+      marker_pending = 1'b0;
+      marker(marker_pending_ok);
+    end
+  endtask
+
+  task automatic beat(input logic first, input logic last, input logic sof,
+                      input group_t g, input int r);
+    if (marker_pending && !(first && sof)) begin
+      flush_marker();
+    end
+    in_valid <= 1'b1;
+    in_first <= first;
+    in_last  <= last;
+    in_sof   <= sof;
+    in_eof   <= marker_pending;
+    in_ok    <= marker_pending && marker_pending_ok;
+    in_tag   <= g.tag;
+    in_flags <= g.flags;
+    in_exp   <= g.exp;
+    in_row   <= g.rows[r];
+    if (marker_pending) begin
+      merged_markers++;
+    end
+    marker_pending = 1'b0;
+    @(posedge core_clk);
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+    in_sof   <= 1'b0;
+    in_last  <= 1'b0;
+    in_eof   <= 1'b0;
+    in_ok    <= 1'b0;
+  endtask
+
+  task automatic idle_gap();
+    int gap;
+    gap = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
+    if (gap_max > 0 && $urandom_range(99, 0) < 70) begin
+      gap = 0;
+    end
+    if (gap > 0 && marker_pending) begin
+      flush_marker();
+      gap--;
+    end
+    repeat (gap) @(posedge core_clk);
+  endtask
+
+  logic [15:0] next_tag = 16'h0000;
 
   task automatic send_frame(input int index, input int groups, input logic ok,
                             input logic with_sof, input logic with_marker);
@@ -198,7 +224,8 @@ module tb_link;
       idle_gap();
     end
     if (with_marker) begin
-      marker(ok);
+      marker_pending    = 1'b1;
+      marker_pending_ok = ok;
     end
     expected_ok.push_back(ok);
     expected_group_count.push_back(groups);
@@ -304,6 +331,7 @@ module tb_link;
   int     crc_error_events = 0;
   int     overflow_events = 0;
   int     level_max = 0;
+  int     up_merged = 0;
 
   always @(posedge core_clk) begin
     if (ev_tx_frame) tx_frame_events++;
@@ -317,10 +345,22 @@ module tb_link;
       level_max = int'(dut_tx.fifo_level);
     end
     if (up_valid) begin
+      // a marker on a first beat ends the frame before that beat's row
       if (up_eof) begin
         if (row_index != 0) begin
           $display("ERROR marker inside a group");
           errors++;
+        end
+        if (up_first && !up_sof) begin
+          $display("ERROR marker on a first beat without sof");
+          errors++;
+        end
+        if (up_last) begin
+          $display("ERROR marker on a last beat");
+          errors++;
+        end
+        if (up_first) begin
+          up_merged++;
         end
         received_ok.push_back(up_ok);
         received_group_count.push_back(groups_in_frame);
@@ -329,7 +369,8 @@ module tb_link;
         received_frames++;
         groups_in_frame = 0;
         sof_error = 1'b0;
-      end else begin
+      end
+      if (!up_eof || up_first) begin
         if (up_first != (row_index == 0) || up_last != (row_index == 11)) begin
           $display("ERROR first/last out of place at row %0d", row_index);
           errors++;
@@ -475,12 +516,14 @@ module tb_link;
     hold_percent = 2;
     groups_min   = 2;
     groups_max   = 5;
-    if (test_name == "fullrate") begin
+    // back-to-back frames at one beat a cycle, each marker on the next
+    // frame's first beat
+    if (test_name == "fullrate" || test_name == "fullrate3") begin
       gap_max      = 0;
       fill_percent = 0;
       hold_percent = 0;
-      groups_min   = 2;
-      groups_max   = 2;
+      groups_min   = (test_name == "fullrate") ? 2 : 3;
+      groups_max   = groups_min;
       frames_total = 200;
     end
     if (test_name == "overflow" || test_name == "flush") begin
@@ -518,6 +561,7 @@ module tb_link;
           // packer edge cases: a frame closed by the next SOF, a frame
           // opened without SOF, a marker with no frame open
           if (test_name == "txedge" && f % 4 == 0 && f > 0) begin
+            flush_marker();
             marker(1'b1);
             idle_gap();
           end
@@ -526,6 +570,7 @@ module tb_link;
                      !(test_name == "txedge" && f % 4 == 1));
           idle_gap();
         end
+        flush_marker();
         generator_done = 1'b1;
       end
       begin
@@ -636,6 +681,33 @@ module tb_link;
         if (rx_latency > rx_latency_max) rx_latency_max = rx_latency;
       end
     end
+    // sustained rate: frame starts at the unpacker output after the first ten
+    if (test_name == "fullrate" || test_name == "fullrate3") begin
+      real per_frame;
+      int  frames_timed;
+      frames_timed = header_up_time.size() - 11;
+      if (frames_timed < 100) begin
+        $display("ERROR only %0d frames timed", frames_timed);
+        errors++;
+      end else begin
+        per_frame = (header_up_time[header_up_time.size() - 1] - header_up_time[10]) / frames_timed / 904.224;
+        $display("unpacker output %.2f core cycles per frame of %0d groups, %0d of %0d markers merged",
+                 per_frame, groups_min, up_merged, received_ok.size());
+        if (per_frame > 12.0 * groups_min + 0.05) begin
+          $display("ERROR frames leave the unpacker slower than one group per 12 cycles");
+          errors++;
+        end
+        if (up_merged < received_ok.size() - 2) begin
+          $display("ERROR markers not merged at full rate");
+          errors++;
+        end
+      end
+      if (rx_level_max > 12) begin
+        $display("ERROR RX FIFO grew to %0d words at full rate", rx_level_max);
+        errors++;
+      end
+    end
+
     $display("frames %0d, groups %0d, failed frames %0d, crc error events %0d",
              expected_ok.size(), expected_groups.size(), crc_error_events, crc_error_events);
     $display("TX FIFO fullest level %0d of 64, RX FIFO fullest level %0d of 64", level_max, rx_level_max);

@@ -150,14 +150,39 @@ module tb_requant;
   // stimulus building
   int cycle_count;
 
+  // A frame's marker waits for the next beat: it rides on the next group's
+  // first beat when that opens a frame and follows at once, else it takes
+  // the first idle cycle alone.
+  bit marker_pending;
+  bit marker_ok;
+  int merged_markers;
+
+  task automatic flush_marker();
+    item_t item;
+    if (marker_pending) begin
+      item = '{default: '0};
+      item.valid = 1'b1;
+      item.eof = 1'b1;
+      item.ok = marker_ok;
+      item.tag = 16'($urandom);
+      stimulus.push_back(item);
+      marker_pending = 1'b0;
+    end
+  endtask
+
   task automatic push_idle(int count);
     item_t item;
     item = '{default: '0};
+    if (count > 0 && marker_pending) begin
+      flush_marker();
+      count--;
+    end
     for (int i = 0; i < count; i++) stimulus.push_back(item);
   endtask
 
   task automatic push_reset(int count);
     item_t item;
+    flush_marker();
     item = '{default: '0};
     item.reset = 1'b1;
     for (int i = 0; i < count; i++) stimulus.push_back(item);
@@ -165,6 +190,7 @@ module tb_requant;
 
   task automatic push_config(bit [1:0] coef, bit [3:0] defexp);
     item_t item;
+    flush_marker();
     item = '{default: '0};
     item.set_cfg = 1'b1;
     item.coef = coef;
@@ -173,20 +199,23 @@ module tb_requant;
   endtask
 
   task automatic push_eof(bit ok);
-    item_t item;
-    item = '{default: '0};
-    item.valid = 1'b1;
-    item.eof = 1'b1;
-    item.ok = ok;
-    item.tag = 16'($urandom);
-    stimulus.push_back(item);
+    flush_marker();
+    marker_pending = 1'b1;
+    marker_ok = ok;
   endtask
 
   // the group in group_* arrays; gap_max idle cycles at most between rows
   task automatic push_group(bit [15:0] tag, bit [15:0] flags, bit sof, int gap_max, bit config_noise);
     item_t item;
+    if (!sof) flush_marker();
     for (int r = 0; r < 12; r++) begin
       item = '{default: '0};
+      if (r == 0 && marker_pending) begin
+        item.eof = 1'b1;
+        item.ok = marker_ok;
+        marker_pending = 1'b0;
+        merged_markers++;
+      end
       item.valid = 1'b1;
       item.first = (r == 0);
       item.last = (r == 11);
@@ -417,7 +446,7 @@ module tb_requant;
         fail($sformatf("requant control %b, expected %b", {now.valid, now.first, now.last, now.sof, now.eof, now.ok},
                        {want.valid, want.first, want.last, want.sof, want.eof, want.ok}));
       end
-      if (want.valid && !want.eof) begin
+      if (want.valid && (want.first || !want.eof)) begin
         beats_checked++;
         if (now.tag !== want.tag || now.flags !== want.flags) fail("requant header fields");
         if (now.exp !== want.exp) fail($sformatf("requant exponents %h, expected %h (tag %h)", now.exp, want.exp, want.tag));
@@ -448,7 +477,7 @@ module tb_requant;
           end
         end
       end
-      if (want.valid && want.eof && now.eof) beats_checked++;
+      if (want.valid && want.eof && !want.first && now.eof) beats_checked++;
     end
 
     expect_pipe[2] = expect_pipe[1];
@@ -510,7 +539,7 @@ module tb_requant;
           model_true[k] = 0;
         end
       end
-      if (ad_valid && !ad_eof) begin
+      if (ad_valid && (ad_first || !ad_eof)) begin
         for (int k = 0; k < LANES; k++) begin
           now.exp[4*k +: 4] = 4'(model_p[k]);
           step = 1 << model_p[k];
@@ -610,15 +639,17 @@ module tb_requant;
         push_reset(7);
       end
     end
+    flush_marker();
     push_idle(20);
 
     wait (stimulus.size() == 0);
     repeat (10) @(posedge clk);
     done = 1'b1;
-    $display("decomp beats %0d, adder beats %0d, requant beats %0d", dc_checked, ad_checked, beats_checked);
+    $display("decomp beats %0d, adder beats %0d, requant beats %0d, markers on a first beat %0d", dc_checked, ad_checked,
+             beats_checked, merged_markers);
     $display("second-symbol predictions %0d, clipped values %0d", sweep_checked, clipped_rows);
     $display("one-step checks %0d (%0d after a clip or a doubling), %0d failed", step_checked, feedback_checked, step_failures);
-    if (errors == 0 && sweep_checked == (LAST_INDEX + 1) * LANES && clipped_rows > 100 && feedback_checked > 1000 && step_checked > 100000 && beats_checked > 100000) begin
+    if (errors == 0 && merged_markers > 1000 && sweep_checked == (LAST_INDEX + 1) * LANES && clipped_rows > 100 && feedback_checked > 1000 && step_checked > 100000 && beats_checked > 100000) begin
       $display("BENCH PASS");
     end else begin
       $display("errors %0d", errors);
