@@ -1,0 +1,73 @@
+# Back end: clock tree, routing, fill, GDS and the ECO round, each stage from
+# the database of the one before, in build/be
+
+BACK_END := build/be
+PLACED_DB ?= $(BUILD)/6_detail_place.odb
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: cts route finish gds eco eco-gds back-end clock-report clock-report-negative routed-image
+
+# Each stage logs its run time beside its slack lines
+define run_stage
+	start=$$(date +%s); $(LAYOUT) $(1) > $(BACK_END)/$(2).log 2>&1 \
+	  || { tail -20 $(BACK_END)/$(2).log | cut -c1-300; exit 1; }; \
+	echo "$(2): $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/$(2).log
+endef
+
+$(BACK_END)/6_detail_place.odb: $(PLACED_DB)
+	mkdir -p $(BACK_END)
+	cp $(PLACED_DB) $(BACK_END)/6_detail_place.odb
+	cp $(PLACED_DB:.odb=.def) $(BACK_END)/6_detail_place.def
+
+$(BACK_END)/7_cts.odb: $(BACK_END)/6_detail_place.odb flow/cts.tcl $(SDC)
+	$(call run_stage,flow/cts.tcl,7_cts)
+	grep -E "^Timing|^Instances|^SRAM|^TX" $(BACK_END)/7_cts.log
+
+$(BACK_END)/8_route.odb: $(BACK_END)/7_cts.odb flow/route.tcl
+	$(call run_stage,flow/route.tcl,8_route)
+	grep -E "^Timing|^Instances|^Antenna|GRT-9010|GRT-9011|DRT-9910|DRT-9916" $(BACK_END)/8_route.log
+
+$(BACK_END)/9_final.odb: $(BACK_END)/8_route.odb flow/finish.tcl
+	$(call run_stage,flow/finish.tcl,9_final)
+	grep -E "^Instances|^Violations|DRT-0199" $(BACK_END)/9_final.log
+
+$(BACK_END)/9_final.gds: $(BACK_END)/9_final.odb flow/gds.py
+	start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py $(BACK_END)/9_final.def $@ > $(BACK_END)/9_final_gds.log 2>&1 \
+	  || { tail -20 $(BACK_END)/9_final_gds.log; exit 1; }; \
+	echo "9_final_gds: $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/9_final_gds.log
+	grep "^gds:" $(BACK_END)/9_final_gds.log
+
+# The ECO round works on the filled, routed database and fills it again
+$(BACK_END)/10_eco.odb: $(BACK_END)/9_final.odb flow/eco.tcl
+	$(call run_stage,flow/eco.tcl,10_eco)
+	grep -E "^Timing|^ECO" $(BACK_END)/10_eco.log
+
+$(BACK_END)/10_eco.gds: $(BACK_END)/10_eco.odb flow/gds.py
+	start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py $(BACK_END)/10_eco.def $@ > $(BACK_END)/10_eco_gds.log 2>&1 \
+	  || { tail -20 $(BACK_END)/10_eco_gds.log; exit 1; }; \
+	echo "10_eco_gds: $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/10_eco_gds.log
+	grep "^gds:" $(BACK_END)/10_eco_gds.log
+
+cts: $(BACK_END)/7_cts.odb
+route: $(BACK_END)/8_route.odb
+finish: $(BACK_END)/9_final.odb
+gds: $(BACK_END)/9_final.gds
+eco: $(BACK_END)/10_eco.odb
+eco-gds: $(BACK_END)/10_eco.gds
+back-end: gds clock-report routed-image
+
+# Insertion delay and skew of the routed trees
+clock-report: $(BACK_END)/8_route.odb scripts/clock_report.tcl
+	CLOCK_DB=$(BACK_END)/8_route.odb $(LAYOUT) scripts/clock_report.tcl > $(BACK_END)/clock_report.log 2>&1; \
+	  status=$$?; sed -n '/^Clock report of/,$$p' $(BACK_END)/clock_report.log; exit $$status
+
+# The report must fail on the placed database, whose clocks have no tree
+clock-report-negative: $(BACK_END)/6_detail_place.odb scripts/clock_report.tcl
+	if CLOCK_DB=$(BACK_END)/6_detail_place.odb $(LAYOUT) scripts/clock_report.tcl > $(BACK_END)/clock_report_placed.log 2>&1; then \
+	  echo "clock_report passed a database without clock trees" >&2; false; \
+	else grep -E "FAIL" $(BACK_END)/clock_report_placed.log; fi
+
+routed-image: $(BACK_END)/routed.png
+$(BACK_END)/routed.png: $(BACK_END)/8_route.odb scripts/layout_image.tcl
+	LAYOUT_DEF=$(BACK_END)/8_route.def LAYOUT_IMAGE=$@ $(OPENROAD) scripts/layout_image.tcl > $(BACK_END)/routed_image.log 2>&1 \
+	  || (tail -20 $(BACK_END)/routed_image.log; false)

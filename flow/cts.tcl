@@ -1,0 +1,336 @@
+# Clock trees, timing repair with the trees in place, and legalization
+set be_dir build/be
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set_thread_count 8
+
+# Views at the slow and fast corners
+# The SRAM views are typical-only, so both corners read the same file.
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach {corner process} {slow SS fast FF} {
+  set lib_files($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend lib_files($corner) [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $macros {
+    lappend lib_files($corner) $platform/lib/NLDM/$macro.lib
+  }
+  foreach file $lib_files($corner) {
+    read_liberty -corner $corner $file
+  }
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+
+read_db $be_dir/6_detail_place.odb
+set_mode func
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, while the trunks run on M5
+# and M6 at about 19; the M5 values keep repair from buffering a tree that
+# is faster than it looks.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tx_buffer_master BUFx12f_ASAP7_75t_SL
+set sram_buffer_master BUFx8_ASAP7_75t_SL
+
+# Clock sources
+# Each functional clock leaves its controller (or the hclk mux) at the output
+# of an AO22 mux; those cells get the fastest threshold.
+proc mux_output {name} {
+  set inst [$::block findInst $name]
+  return [[$inst findITerm Y] getNet]
+}
+set core_root [mux_output u_core_occ.u_mode_mux.u_cell]
+set link_root [mux_output u_link_occ.u_mode_mux.u_cell]
+set hclk_root [mux_output u_hclk_mux.u_cell]
+foreach name {u_core_occ.u_mode_mux.u_cell u_link_occ.u_mode_mux.u_cell} {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+}
+
+# Clock controllers at their pins
+# Each controller moves next to its clock's pin before the trees are built,
+# the link one into the south strip that its clock serves. Its cells are
+# then fixed. Left free, the clock gates drift towards the scan clock port,
+# and the port's net then needs a tree ahead of the controller (about 200 ps
+# on the link clock).
+set core [$block getCoreArea]
+set controllers {}
+foreach {pattern port} {u_core_occ.* core_clk u_link_occ.* link_clk} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set y [expr {[$core yMin] + int(12 * $dbu)}]
+  } else {
+    set y [expr {[$core yMax] - int(12 * $dbu)}]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setLocation $x $y
+      lappend controllers $inst
+    }
+  }
+}
+
+# The test leg of each controller (its clock gates' outputs, the gate that
+# joins them and the buffers that placement put on the way to the mux)
+# follows, so that capture and shift clocks are not hundreds of ps late.
+# The buffers come out, as the leg is now a few microns long.
+proc leg_cells {iterm depth} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isSequential]} {
+    return {}
+  }
+  set cells [list $inst]
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend cells {*}[leg_cells $input [expr {$depth - 1}]]
+    }
+  }
+  return $cells
+}
+foreach {mux port} {u_core_occ.u_mode_mux.u_cell core_clk u_link_occ.u_mode_mux.u_cell link_clk} {
+  lassign [[$block findInst $mux] getLocation] x y
+  foreach inst [lsort -unique [leg_cells [[$block findInst $mux] findITerm B1] 4]] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      continue
+    }
+    set fast [[ord::get_db] findMaster [regsub {_(R|L)$} $master _SL]]
+    if {$fast ne "NULL"} {
+      $inst swapMaster $fast
+    }
+    $inst setLocation $x $y
+    lappend controllers $inst
+  }
+}
+foreach inst $controllers {
+  set fast [[ord::get_db] findMaster [regsub {^(ICG.*)_(R|L)$} [[$inst getMaster] getName] {\1_SL}]]
+  if {[string match ICG* [[$inst getMaster] getName]] && $fast ne "NULL"} {
+    $inst swapMaster $fast
+  }
+}
+detailed_placement
+foreach inst $controllers {
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM clock pins leave the tree builder
+# On one macro tree the SRAMs would be clocked well ahead of their flops, so
+# their pins are taken off and put on the register trees afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} continue
+    dict set macro_clocks [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins off the tree: [dict size $macro_clocks]"
+
+# TX port registers
+# Found from the tx_data ports back through buffers and inverters; they get
+# a branch of their own so that their clock arrives early enough for the
+# output budget.
+set tx_clock_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match tx_data* [$bterm getName]]} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL"} {
+    lappend tx_clock_pins "[[$driver getInst] getName]/CLK"
+  }
+}
+set tx_clock_pins [lsort -unique $tx_clock_pins]
+puts "TX port registers: [llength $tx_clock_pins]"
+
+# The registers are kept from resizing, so they are freed for the edit.
+set tx_registers [lmap pin $tx_clock_pins {$block findInst [file dirname $pin]}]
+foreach inst $tx_registers {
+  $inst setDoNotTouch 0
+}
+set tx_buffer [insert_buffer -buffer_cell $tx_buffer_master -net [$link_root getName] \
+  -load_pins [get_pins $tx_clock_pins] -buffer_name tx_clock -net_name tx_clock]
+set tx_net [[[$block findInst [get_full_name $tx_buffer]] findITerm Y] getNet]
+foreach inst $tx_registers {
+  $inst setDoNotTouch 1
+}
+puts "TX branch: [get_full_name $tx_buffer] drives [$tx_net getName]"
+
+# Trees
+# They grow from the controllers' outputs, the TX branch and the scan clock
+# port. The ports' own nets reach only the controllers beside their pins and
+# stay unbuffered, because a tree from the port is balanced across the
+# controller's gated leg and delays the functional clock.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_nets [list [$core_root getName] [$link_root getName] [$hclk_root getName] [$tx_net getName] \
+  [[[$block findBTerm scan_clk] getNet] getName]]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew 40 -max_slew 60 -apply_ndr half
+
+# The tree builder takes the TX branch's buffer for a leaf of the link
+# tree, which puts a whole tree ahead of it; it goes back on the
+# controller's output, so that the branch is only its own tree deep.
+set tx_input [[$block findInst [get_full_name $tx_buffer]] findITerm A]
+if {[$tx_input getNet] ne $link_root} {
+  $tx_input disconnect
+  $tx_input connect $link_root
+}
+
+# SRAM clock pins onto the register trees
+# Each pin gets a buffer of its own on the net that feeds the nearest leaf
+# buffer of its clock, so that the macro is clocked with the flops around
+# it. Its 25 fF pin would slow a leaf that it joined by tens of ps.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        set registers 1
+      }
+    }
+    if {$registers && [$net getName] ne [$root getName]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+set leaves {}
+dict for {key net_name} $macro_clocks {
+  lassign $key inst_name pin_name
+  if {![dict exists $leaves $net_name]} {
+    dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $net_name] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  $iterm connect $parent
+  set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell $sram_buffer_master -net [$parent getName] -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location $location -buffer_name sram_clock -net_name sram_clock
+  puts [format "  %s/%s beside %s" $inst_name $pin_name [$leaf_driver getName]]
+}
+
+# Test modes
+# Shift and capture are timed beside the functional mode, so that repair
+# also sees the scan paths between the clock trees and the reset paths that
+# test mode opens.
+proc read_test_modes {} {
+  foreach mode {shift capture} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::lib_files($corner)
+    }
+  }
+  set_mode func
+  set_propagated_clock [all_clocks]
+}
+
+# Constraints again with the trees built
+# The port budgets of the combiner, AHB-Lite and test ports count from the
+# registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_test_modes
+estimate_parasitics -placement
+report_cts
+
+# Timing repair
+# Every SRAM input needs 50 ps of hold at both corners, and the delay cells
+# do that with the fewest instances, so they are allowed for hold alone.
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells HB*]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Slack by clock and scene, and the instance count
+proc report_stage_slack {stage} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach clock {core_clk link_clk hclk scan_clk} {
+      set line [format "Timing %s %-8s %-12s:" $stage $clock $corner]
+      foreach {check delay} {setup max hold min} {
+        set failing [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -group_path_count 1]
+        set tns 0.0
+        foreach path $failing {
+          set tns [expr {$tns + [$path slack]}]
+        }
+        set wns [expr {[llength $worst] ? [format %.1f [expr {[[lindex $worst 0] slack] * 1e12}]] : "-"}]
+        append line [format " %s WNS %s ps TNS %.1f ps (%d)" $check $wns [expr {$tns * 1e12}] [llength $failing]]
+      }
+      puts $line
+    }
+  }
+  set count 0
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    incr count
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  puts "Instances $stage: $count without fill and decap, $hold of them hold buffers"
+}
+report_stage_slack cts
+
+write_db $be_dir/7_cts.odb
+write_def $be_dir/7_cts.def
