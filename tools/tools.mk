@@ -1,0 +1,10 @@
+# Tools of each flow step; the rest of the build names only these variables
+
+# Synthesis: gatesyn, from a Tcl script (tools/synth.tcl)
+SYNTHESIZE ?= gatesyn tools/synth.tcl
+# Layout stages: laypnr runs OpenROAD's Tcl, one stage a call
+LAYOUT ?= laypnr -threads 8 -exit
+# Equivalence of the synthesized netlist with the RTL: eqcheck with a job file
+EQUIVALENCE ?= tools/eqcheck.sh
+# Pictures and DEF reading: OpenROAD itself
+OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
