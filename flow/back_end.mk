@@ -7,6 +7,12 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: cts route finish gds eco eco-gds back-end clock-report clock-report-negative routed-image
 
+$(eval $(call content_stamp,cts,flow/cts.tcl $(SDC)))
+$(eval $(call content_stamp,route,flow/route.tcl))
+$(eval $(call content_stamp,finish,flow/finish.tcl))
+$(eval $(call content_stamp,gds,flow/gds.py))
+$(eval $(call content_stamp,eco,flow/eco.tcl))
+
 # Each stage logs its run time beside its slack lines
 define run_stage
 	start=$$(date +%s); $(LAYOUT) $(1) > $(BACK_END)/$(2).log 2>&1 \
@@ -19,30 +25,30 @@ $(BACK_END)/6_detail_place.odb: $(PLACED_DB)
 	cp $(PLACED_DB) $(BACK_END)/6_detail_place.odb
 	cp $(PLACED_DB:.odb=.def) $(BACK_END)/6_detail_place.def
 
-$(BACK_END)/7_cts.odb: $(BACK_END)/6_detail_place.odb flow/cts.tcl $(SDC)
+$(BACK_END)/7_cts.odb: $(BACK_END)/6_detail_place.odb $(STAMPS)/cts.md5
 	$(call run_stage,flow/cts.tcl,7_cts)
 	grep -E "^Timing|^Instances|^SRAM|^TX" $(BACK_END)/7_cts.log
 
-$(BACK_END)/8_route.odb: $(BACK_END)/7_cts.odb flow/route.tcl
+$(BACK_END)/8_route.odb: $(BACK_END)/7_cts.odb $(STAMPS)/route.md5
 	$(call run_stage,flow/route.tcl,8_route)
 	grep -E "^Timing|^Instances|^Antenna|GRT-9010|GRT-9011|DRT-9910|DRT-9916" $(BACK_END)/8_route.log
 
-$(BACK_END)/9_final.odb: $(BACK_END)/8_route.odb flow/finish.tcl
+$(BACK_END)/9_final.odb: $(BACK_END)/8_route.odb $(STAMPS)/finish.md5
 	$(call run_stage,flow/finish.tcl,9_final)
 	grep -E "^Instances|^Violations|DRT-0199" $(BACK_END)/9_final.log
 
-$(BACK_END)/9_final.gds: $(BACK_END)/9_final.odb flow/gds.py
+$(BACK_END)/9_final.gds: $(BACK_END)/9_final.odb $(STAMPS)/gds.md5
 	start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py $(BACK_END)/9_final.def $@ > $(BACK_END)/9_final_gds.log 2>&1 \
 	  || { tail -20 $(BACK_END)/9_final_gds.log; exit 1; }; \
 	echo "9_final_gds: $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/9_final_gds.log
 	grep "^gds:" $(BACK_END)/9_final_gds.log
 
 # The ECO round works on the filled, routed database and fills it again
-$(BACK_END)/10_eco.odb: $(BACK_END)/9_final.odb flow/eco.tcl
+$(BACK_END)/10_eco.odb: $(BACK_END)/9_final.odb $(STAMPS)/eco.md5
 	$(call run_stage,flow/eco.tcl,10_eco)
 	grep -E "^Timing|^ECO" $(BACK_END)/10_eco.log
 
-$(BACK_END)/10_eco.gds: $(BACK_END)/10_eco.odb flow/gds.py
+$(BACK_END)/10_eco.gds: $(BACK_END)/10_eco.odb $(STAMPS)/gds.md5
 	start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py $(BACK_END)/10_eco.def $@ > $(BACK_END)/10_eco_gds.log 2>&1 \
 	  || { tail -20 $(BACK_END)/10_eco_gds.log; exit 1; }; \
 	echo "10_eco_gds: $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/10_eco_gds.log

@@ -1,0 +1,117 @@
+# Organza-PSL build: synthesis, layout and sign-off
+include tools/tools.mk
+
+BUILD := build/flow
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+NETLIST := $(BUILD)/synth/organza_psl.v
+
+.PHONY: model synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative equivalence layout-image signoff ci clean FORCE
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that is rewritten only when the checksums of
+# its source files change.
+STAMPS := $(BUILD)/stamps
+define content_stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+model:
+	$(MAKE) -C model model
+
+# Synthesis
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.md5
+	mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/synth/synth.log; false)
+	grep -E "^cells|^registers|^area" $(BUILD)/synth/synth.log
+
+equivalence: $(NETLIST)
+	$(EQUIVALENCE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/equivalence.log 2>&1 \
+	  || (tail -20 $(BUILD)/synth/equivalence.log; false)
+	tail -3 $(BUILD)/synth/equivalence.log
+
+# Layout stages, each from the database of the one before
+STAGE_SCRIPTS := flow/setup.tcl flow/read_stage.tcl $(SDC)
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(STAGE_SCRIPTS)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl))
+$(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl))
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,detail_place,flow/detail_place.tcl flow/report_timing.tcl))
+
+$(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.md5
+	SYNTH_NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/1_floorplan.log; false)
+	grep -E "^Floorplan|^Macros" $(BUILD)/1_floorplan.log
+
+$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pdn.md5
+	$(LAYOUT) flow/pdn.tcl > $(BUILD)/2_pdn.log 2>&1 || (tail -20 $(BUILD)/2_pdn.log; false)
+
+$(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb $(STAMPS)/scan_swap.md5
+	$(LAYOUT) flow/scan_swap.tcl > $(BUILD)/3_scan_swap.log 2>&1 || (tail -20 $(BUILD)/3_scan_swap.log; false)
+	grep "^Scan flops" $(BUILD)/3_scan_swap.log
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(STAMPS)/global_place.md5
+	$(LAYOUT) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || (tail -20 $(BUILD)/4_global_place.log; false)
+	grep -E "^worst|^tns" $(BUILD)/4_global_place.log
+
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/4_global_place.odb $(STAMPS)/scan_stitch.md5
+	$(LAYOUT) flow/scan_stitch.tcl > $(BUILD)/5_scan_stitch.log 2>&1 || (tail -20 $(BUILD)/5_scan_stitch.log; false)
+	grep "^Scan chains" $(BUILD)/5_scan_stitch.log
+
+$(BUILD)/6_detail_place.def: $(BUILD)/6_detail_place.odb
+
+$(BUILD)/6_detail_place.odb: $(BUILD)/5_scan_stitch.odb $(STAMPS)/detail_place.md5
+	$(LAYOUT) flow/detail_place.tcl > $(BUILD)/6_detail_place.log 2>&1 || (tail -20 $(BUILD)/6_detail_place.log; false)
+	grep "^Timing" $(BUILD)/6_detail_place.log
+
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/6_detail_place.odb check-floorplan
+
+# CI runs the flow through global placement and holds it to the floorplan
+ci-flow: $(BUILD)/4_global_place.odb
+	CHECK_DEF=$(BUILD)/4_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/6_detail_place.odb
+	CHECK_DEF=$(BUILD)/6_detail_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a layout with one RX pin moved to the north edge
+check-floorplan-negative: $(BUILD)/6_detail_place.def
+	awk '/^    - rx_data\[0\] /{moved=1} moved && /PLACED/{sub(/PLACED \( [0-9]+ [0-9]+ \) N/, "PLACED ( 12396 182748 ) S"); moved=0} {print}' \
+	  $(BUILD)/6_detail_place.def > $(BUILD)/fault_pin_moved.def
+	if CHECK_DEF=$(BUILD)/fault_pin_moved.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault_pin_moved.log 2>&1; then \
+	  echo "check_floorplan passed a layout with a moved pin" >&2; false; \
+	else grep "^FAIL" $(BUILD)/fault_pin_moved.log; fi
+
+# Drawn large enough for the cells to show, then scaled down
+layout-image: $(BUILD)/6_detail_place.odb
+	LAYOUT_DEF=$(BUILD)/6_detail_place.def LAYOUT_IMAGE=$(BUILD)/layout_full.png $(OPENROAD) scripts/layout_image.tcl
+	convert $(BUILD)/layout_full.png -resize 800x -colors 64 doc/layout.png
+
+include flow/back_end.mk
+include scripts/checks.mk
+
+# Sign-off rebuilds everything to GDS, runs the sign-off command on the final
+# layout and then our own checks; every step runs, and the target fails if any
+# of them failed.
+signoff: place back-end
+	status=0; \
+	signoff run signoff/organza_psl.toml -j 8 || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
+
+# The checks that CI runs, with a closing count
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)

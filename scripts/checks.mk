@@ -1,0 +1,58 @@
+# Own checks on the placed layout: scan shift and the remaining targets
+# A later database can stand in for the placed one (SCAN_DB=build/be/9_final.odb).
+CHECK_LAYOUT ?= build/flow
+CHECK_BUILD ?= build/dft
+SCAN_STAGE ?= 6_detail_place
+SCAN_DB ?= $(CHECK_LAYOUT)/$(SCAN_STAGE).odb
+SCAN_NETLIST := $(CHECK_BUILD)/organza_psl_scan.v
+SCAN_CHAINS := $(CHECK_BUILD)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-negative targets targets-negative
+
+# The chain list is copied with the netlist, so that a later layout run
+# cannot pair the netlist with another run's chains.
+$(SCAN_NETLIST): $(SCAN_DB) $(CHECK_LAYOUT)/scan_chains.txt scripts/scan_shift/write_netlist.tcl
+	mkdir -p $(CHECK_BUILD)
+	cp $(CHECK_LAYOUT)/scan_chains.txt $(SCAN_CHAINS)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(LAYOUT) scripts/scan_shift/write_netlist.tcl > $(CHECK_BUILD)/write_netlist.log 2>&1 \
+	  || (tail -20 $(CHECK_BUILD)/write_netlist.log; false)
+	test $(CHECK_LAYOUT)/scan_chains.txt -ot $(SCAN_DB) \
+	  || (echo "the chain list is newer than $(SCAN_DB)" >&2; rm -f $@; false)
+
+# Shift through all 16 chains, under a minute
+scan-shift: $(SCAN_NETLIST)
+	scripts/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_BUILD)/shift
+
+# The simulation must fail with one scan input cut and with two swapped.
+# Both faulty netlists run at once.
+scan-shift-negative: $(SCAN_NETLIST)
+	for fault in cut swap; do \
+	  python3 scripts/scan_shift/scan_shift.py fault $$fault $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_BUILD)/fault_$$fault.v || exit 1; \
+	  scripts/scan_shift/run.sh $(CHECK_BUILD)/fault_$$fault.v $(SCAN_CHAINS) $(CHECK_BUILD)/fault_$$fault > $(CHECK_BUILD)/fault_$$fault.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for fault in cut swap; do \
+	  if tail -n 1 $(CHECK_BUILD)/fault_$$fault.log | grep -qx FAIL; then grep -E "^ +[0-9]+ .*FAIL" $(CHECK_BUILD)/fault_$$fault.log; \
+	  else echo "scan shift passed a netlist with a $$fault fault" >&2; status=1; fi; \
+	done; \
+	exit $$status
+
+targets: $(CHECK_LAYOUT)/$(SCAN_STAGE).def
+	python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def \
+	  --placed $(CHECK_LAYOUT)/$(SCAN_STAGE).def --chains $(CHECK_LAYOUT)/scan_chains.txt
+
+# The targets must fail on a chain list short of one chain and on a layout
+# whose cells are all SLVT
+targets-negative: $(CHECK_LAYOUT)/$(SCAN_STAGE).def
+	mkdir -p $(CHECK_BUILD)
+	awk '$$1 == "chain" { keep = $$2 != 15 } keep' $(CHECK_LAYOUT)/scan_chains.txt > $(CHECK_BUILD)/fault_chains.txt
+	sed -E '/^ +- /s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(CHECK_LAYOUT)/$(SCAN_STAGE).def > $(CHECK_BUILD)/fault_slvt.def
+	if python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_LAYOUT)/$(SCAN_STAGE).def \
+	    --chains $(CHECK_BUILD)/fault_chains.txt > $(CHECK_BUILD)/fault_chains.log; \
+	  then echo "targets passed a list of 15 chains" >&2; false; fi
+	grep "^FAIL scan chains " $(CHECK_BUILD)/fault_chains.log
+	if python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_BUILD)/fault_slvt.def \
+	    --chains $(CHECK_LAYOUT)/scan_chains.txt > $(CHECK_BUILD)/fault_slvt.log; \
+	  then echo "targets passed a layout of SLVT cells" >&2; false; fi
+	grep "^FAIL SLVT share" $(CHECK_BUILD)/fault_slvt.log

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Continuous-integration checks, in order; prints one line a check and a
+# closing count. Every check runs even when an earlier one failed, except
+# where it needs that check's output.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# reference model and unit tests
+check model_tests python3 -m pytest -q tests/model
+check unit_requant make -C tests/unit/requant
+check unit_align tests/unit/align/run.sh
+check unit_link tests/unit/link/run.sh build/ci/unit_link
+check unit_regs tests/unit/regs/run.sh
+check unit_occ tests/occ/run.sh
+check xprop tests/xprop/run.sh
+
+# sign-off checks on the sources: lock, design, bench and mutants
+check signoff_function signoff run signoff/organza_psl.toml -j 8 --out build/ci/signoff_function \
+  --only lock,design,bench,mutants
+
+# the flow through global placement, its equivalence check and the early sign-off
+check flow make ci-flow
+check equivalence make equivalence
+check signoff_early signoff run signoff/organza_psl.toml -j 8 --early build/flow/4_global_place.def
+check floorplan make check-floorplan
+check floorplan_negative make check-floorplan-negative
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
