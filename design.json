@@ -77,7 +77,7 @@
     "files": ["tb/psl_tb_pkg.sv", "tb/organza_psl_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=align",
