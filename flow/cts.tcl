@@ -53,10 +53,10 @@ proc mux_output {name} {
   set inst [$::block findInst $name]
   return [[$inst findITerm Y] getNet]
 }
-set core_root [mux_output u_core_occ.u_mode_mux.u_cell]
-set link_root [mux_output u_link_occ.u_mode_mux.u_cell]
-set hclk_root [mux_output u_hclk_mux.u_cell]
-foreach name {u_core_occ.u_mode_mux.u_cell u_link_occ.u_mode_mux.u_cell} {
+set core_root [mux_output u_core_occ.u_mode_mux.u_mux]
+set link_root [mux_output u_link_occ.u_mode_mux.u_mux]
+set hclk_root [mux_output u_hclk_mux.u_mux]
+foreach name {u_core_occ.u_mode_mux.u_mux u_link_occ.u_mode_mux.u_mux} {
   set inst [$block findInst $name]
   $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 }
@@ -106,7 +106,7 @@ proc leg_cells {iterm depth} {
   }
   return $cells
 }
-foreach {mux port} {u_core_occ.u_mode_mux.u_cell core_clk u_link_occ.u_mode_mux.u_cell link_clk} {
+foreach {mux port} {u_core_occ.u_mode_mux.u_mux core_clk u_link_occ.u_mode_mux.u_mux link_clk} {
   lassign [[$block findInst $mux] getLocation] x y
   foreach inst [lsort -unique [leg_cells [[$block findInst $mux] findITerm B1] 4]] {
     set master [[$inst getMaster] getName]

@@ -1,10 +1,15 @@
-// Clock combiner for two gated clocks that are never open together
+// Clock combiner for two gated clocks that are never open together, kept as
+// one kit cell so that synthesis does not merge it with the mode select
 module psl_occ_clock_or (
   input  logic clk0,
   input  logic clk1,
   output logic clk_out
 );
 
-  assign clk_out = clk0 | clk1;
+  OR2x2_ASAP7_75t_R u_or (
+    .A (clk0),
+    .B (clk1),
+    .Y (clk_out)
+  );
 
 endmodule
