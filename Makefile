@@ -106,7 +106,7 @@ signoff: place back-end
 	signoff run signoff/organza_psl.toml -j 8 || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) targets || status=1; \
-	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(BACK_END)/10_eco.odb CHECK_BUILD=build/dft/final || status=1; \
 	exit $$status
 
 # The checks that CI runs, with a closing count

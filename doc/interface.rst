@@ -145,8 +145,11 @@ fewer than 12 samples is discarded and counted as partial. After a core reset
 the first sample starts a new block.
 
 ``cmb_ready`` is low while the core domain is in reset and until the committed
-configuration has been loaded after the reset (about 30 ns). It is high at all
-other times: the combiner is never stalled in operation.
+configuration has been loaded after the reset. The core requests the
+configuration while it is still in reset, so the load normally ends a few core
+cycles after the release, and within about 30 ns when ``hresetn`` was
+asserted as well. ``cmb_ready`` is high at all other times: the combiner is
+never stalled in operation.
 
 Combining
 ---------

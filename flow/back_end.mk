@@ -60,11 +60,11 @@ finish: $(BACK_END)/9_final.odb
 gds: $(BACK_END)/9_final.gds
 eco: $(BACK_END)/10_eco.odb
 eco-gds: $(BACK_END)/10_eco.gds
-back-end: gds clock-report routed-image
+back-end: gds eco-gds clock-report routed-image
 
 # Insertion delay and skew of the routed trees
-clock-report: $(BACK_END)/8_route.odb scripts/clock_report.tcl
-	CLOCK_DB=$(BACK_END)/8_route.odb $(LAYOUT) scripts/clock_report.tcl > $(BACK_END)/clock_report.log 2>&1; \
+clock-report: $(BACK_END)/10_eco.odb scripts/clock_report.tcl
+	CLOCK_DB=$(BACK_END)/10_eco.odb $(LAYOUT) scripts/clock_report.tcl > $(BACK_END)/clock_report.log 2>&1; \
 	  status=$$?; sed -n '/^Clock report of/,$$p' $(BACK_END)/clock_report.log; exit $$status
 
 # The report must fail on the placed database, whose clocks have no tree

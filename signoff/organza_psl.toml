@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/organza_psl.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/be/10_eco.def"
+gds = "build/be/10_eco.gds"
 
 # Modes, each with its own constraints
 [[mode]]
