@@ -79,7 +79,10 @@ frame, bit 239 first, without reflection, and the result is inverted. Unused
 units of a DATA word are sent as zero and are part of the CRC.
 
 A received frame is good when its EOF carries the CRC computed over its DATA
-words, it contained no invalid word, and it was not cut. A frame is cut when
+words, it contained no invalid word, it ended on a group boundary, and it was
+not cut. DATA and EOF words outside a frame are ignored. A frame that held no
+group produces no TX frame. The CRC failure counter counts every received
+frame that is not good, whatever the cause. A frame is cut when
 an SOF arrives before its EOF, when the RX FIFO overflowed inside it, or when
 a reset of the link or core domain flushed the RX FIFO inside it.
 

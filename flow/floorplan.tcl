@@ -117,16 +117,21 @@ foreach pair $pairs {
 set alignment_right $x
 
 # Exponent history: face-to-face pairs of lanes stacked down the east edge
-# beside the requantizer
+# beside the requantizer. Stacked pairs keep 40 M4 tracks apart, because
+# abutted macros put pins of both at the shared edge and the router then
+# breaks M4 spacing there.
 set history_height 42.0
-if {[llength $history] / 2 * $history_height > $core_height} {
-  error "the history column needs [expr {[llength $history] / 2 * $history_height}] um of core height"
+set history_gap 1.92
+set history_pairs [expr {[llength $history] / 2}]
+set history_column [expr {$history_pairs * $history_height + ($history_pairs - 1) * $history_gap}]
+if {$history_column > $core_height} {
+  error "the history column needs $history_column um of core height"
 }
 set x [expr {$core_right - $pair_width}]
 set y [expr {$core_top - $history_height}]
 foreach {west east} $history {
   place_pair $west $east $x $y $ram_width $channel
-  set y [expr {$y - $history_height}]
+  set y [expr {$y - $history_height - $history_gap}]
 }
 set history_left $x
 if {$alignment_right > $history_left} {

@@ -111,7 +111,9 @@ foreach inst $macros {
   if {$partner eq ""} {
     fault "$name has no partner facing it across a $least to $most um channel"
   }
-  # Flush: one edge on the core edge or on another macro
+  # Flush: one edge on the core edge or on another macro. A stacked macro may
+  # keep up to its 2 um halo from the one above or below it, because abutted
+  # pins break M4 spacing at the shared edge.
   set flush [expr {[near $left $core_left] || [near $right $core_right] || [near $bottom $core_bottom] || [near $top $core_top]}]
   foreach other $macros {
     if {$other eq $inst} continue
@@ -119,7 +121,7 @@ foreach inst $macros {
     set beside [expr {$other_bottom < $top - $tolerance && $other_top > $bottom + $tolerance}]
     set above [expr {$other_left < $right - $tolerance && $other_right > $left + $tolerance}]
     if {($beside && ([near $other_right $left] || [near $other_left $right]))
-        || ($above && ([near $other_top $bottom] || [near $other_bottom $top]))} {
+        || ($above && (abs($other_top - $bottom) <= 2.0 + $tolerance || abs($other_bottom - $top) <= 2.0 + $tolerance))} {
       set flush 1
     }
   }
