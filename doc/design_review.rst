@@ -47,8 +47,9 @@ First review
      - serious
      - Only the part of the value below the quantization step is kept as
        error.
-     - Model tests; bench run ``requant``: a clipped first subcarrier and a
-       block that doubles between symbols.
+     - Model tests; bench run ``history``: clipped first subcarriers and
+       blocks that double between symbols; the requantizer unit test checks
+       every error within one step.
    * - 4
      - Two blocks share a history row. The second block reads the row before
        the first block's write-back, then writes back the stale nibble, so
@@ -56,8 +57,8 @@ First review
      - serious
      - A one-entry write buffer per lane. A read of the buffered row takes
        the buffer's data, and writes are built from it.
-     - Model tests; bench run ``requant``: two symbols of index-ordered
-       blocks, every predicted exponent of the second symbol checked.
+     - Model tests; bench run ``history``: two symbols over every block
+       index, all 52,800 predicted exponents of the second symbol checked.
        History protocol model.
    * - 5
      - The next group's history read falls on the cycle of the previous
@@ -66,7 +67,7 @@ First review
      - serious
      - The read always wins the port. The write waits in the write buffer
        for the next free cycle.
-     - Bench run ``requant`` with 0 to 3 idle cycles between groups; an
+     - Bench run ``history`` with 0 to 3 idle cycles between groups; an
        assertion in the requantizer that no write-back is lost.
    * - 6
      - Evicting whole blocks cuts the hold below 1,024 cycles, and counting
@@ -75,15 +76,17 @@ First review
      - Space is managed by pair words. A pair write that would overwrite the
        oldest unread pair drops the oldest block. The tag FIFO has 88
        entries.
-     - Bench run ``lag``: upstream lag swept from 1,000 to 1,040 cycles.
+     - Bench run ``lagsweep``: upstream lag swept from 1,000 to 1,040
+       cycles.
    * - 7
      - A 256-cycle history initialization after a core reset reads nothing
        while up to 142 words reach a 64-word FIFO that has no full check.
      - serious
      - No initialization: 205 row-valid bits cleared by core reset. The RX
        FIFO's write side checks for full, drops to the next SOF and counts.
-     - Bench run ``resets``: core reset alone in the workload; assertions
-       that no word is written into a full FIFO and no tag repeats at TX.
+     - Bench run ``coreload``: core reset alone in the workload; an
+       assertion that no word is written into a full FIFO, and a bench check
+       that no tag repeats at TX.
    * - 8
      - A commit by toggle depends on the parity of the commit count, so a
        core reset alone loses the configuration and an hclk reset alone can
@@ -121,8 +124,9 @@ First review
        the TX FIFO.
      - moderate
      - Two or more groups per frame. A write of 0 or 1 to ``GROUPS`` stores 2.
-     - Bench run ``head``: two groups per frame at full rate, and a write of
-       1 that reads back 2.
+     - Bench run ``head``: frames of 2 and 3 groups at full rate, and writes
+       of 0 and 1 that read back 2. The link unit test reports the TX FIFO's
+       fullest level (6 of 64).
    * - 13
      - A Gray pointer bounded at the destination period can have its bits
        arrive far enough apart that the reader sees a pointer two ahead.
@@ -159,8 +163,8 @@ Second review
      - serious
      - A new block starts at every change of ``cmb_tag``. A block that ends
        with fewer than 12 samples is discarded and counted.
-     - Bench run ``resets`` (core reset after sample 4 of a block) and run
-       ``align`` (a partial block after a tag change).
+     - Bench runs ``resets`` and ``minreset`` (core resets inside blocks)
+       and ``align`` (partial blocks after a tag change).
    * - 16
      - With different groups-per-frame settings on two chips, a TX EOF waits
        for an RX EOF that sits behind groups that cannot pass, and the chain
@@ -168,8 +172,8 @@ Second review
      - serious
      - A chip without ``HEAD`` ends each TX frame where its RX frame ends.
        ``GROUPS`` is used only by the head chip, from its next frame.
-     - Bench run ``config``: RX frames of 2 and 3 groups with ``GROUPS`` set
-       to other values.
+     - Bench run ``link``: RX frames of 1 to 5 groups, each TX frame checked
+       to end where its RX frame ended.
    * - 17
      - A header can match a block that is still being written, so four of
        its six pair words come from 1,024 samples earlier.
@@ -184,11 +188,13 @@ Second review
      - serious
      - ``cmb_ready`` stays low and the data path stays in reset until the
        committed configuration has been loaded.
-     - Bench run ``resets``: core reset alone on a head chip.
+     - Bench runs ``resets`` and ``coreload``; the register unit test checks
+       that the data path leaves reset only with the committed configuration,
+       after one and two commits.
    * - 19
      - One corrupted tag that reads as a younger block drops every older
        block, and the following good groups find no match.
      - serious
      - The header carries a CRC-8 of the tag. A failing tag is treated as no
        match and leaves the buffer alone.
-     - Bench run ``align``: a group with one tag bit flipped.
+     - Bench run ``align``: groups whose tag check fails.

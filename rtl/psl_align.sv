@@ -454,12 +454,18 @@ module psl_align #(
   logic       s1_carries_row;
   logic       row_move;
   logic       head_changes;
+  logic       head_replaced;
   logic [2:0] offset_next;
 
   assign s1_carries_row  = s1_first | !s1_eof;
   assign row_move        = move & s1_carries_row & group_match;
   assign rows_taken_next = rows_taken + {3'd0, row_move};
-  assign head_changes    = pop_head | take;
+  assign head_changes    = pop_head | take | head_replaced;
+
+  // A partial block that is the only entry is replaced in its own slot by the
+  // next block. Its pairs were read ahead as it was written, so the reads
+  // start over for the new samples.
+  assign head_replaced = partial & (count == (IW + 1)'(1));
 
   always_comb begin
     offset_next = read_offset;
@@ -553,19 +559,32 @@ module psl_align #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks apply once the reset has acted, not from the power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // protocol checks
   logic [9:0] read_pair;
 
   assign read_pair = {head_start, 1'b0} + {7'd0, read_offset};
 
   // a read only finds pairs written for the block since it started
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read || head_complete || (read_offset < written));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read || (((alloc_pair - read_pair) != 10'd0) && ((alloc_pair - read_pair) <= 10'd512)));
 
   // pipeline and tag FIFO bookkeeping
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && s1_valid && !move));
-  assert property (@(posedge clk) disable iff (!rst_n) !(commit && inflight));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && s1_valid && !move));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(commit && inflight));
+`endif
 
 endmodule

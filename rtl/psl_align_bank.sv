@@ -48,7 +48,20 @@ module psl_align_bank #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks apply once the reset has acted, not from the power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // write and read slots alternate
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write && read));
+`endif
 
 endmodule

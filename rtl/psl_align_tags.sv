@@ -231,9 +231,21 @@ module psl_align_tags #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks apply once the reset has acted, not from the power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // overflow and bookkeeping
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop_tail && count == (IW + 1)'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop_tail && count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop_tail && count == (IW + 1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop_tail && count == '0));
   logic [8:0] start_at_head;
 
   always_comb begin
@@ -243,7 +255,8 @@ module psl_align_tags #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (count == '0) || (head_start == start_at_head));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && pop_tail && !replace));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (count == '0) || (head_start == start_at_head));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && pop_tail && !replace));
+`endif
 
 endmodule

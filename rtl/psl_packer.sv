@@ -373,10 +373,21 @@ module psl_packer #(
   end
 
 `ifndef SYNTHESIS
+  // checks apply once the reset has acted, not from the power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // traffic of two or more groups per frame never fills the TX FIFO or the ring
-  assert property (@(posedge clk) disable iff (!rst_n) !drop)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drop)
     else $error("TX FIFO full, word dropped");
-  assert property (@(posedge clk) disable iff (!rst_n) !(place && overflow))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(place && overflow))
     else $error("packer ring full, beat dropped");
 `endif
 

@@ -260,14 +260,27 @@ module psl_requant #(
     );
   end
 
+`ifndef SYNTHESIS
+  // checks apply once the reset has acted, not from the power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a history write must reach the macro before the buffer takes another row
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(build && buffer_pending && !flush && !build_same_row))
     else $error("history write overwritten in the buffer");
 
   // a read delays a buffered write by one cycle at most
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !($past(buffer_pending && !flush) && !flush))
     else $error("history write held back");
+`endif
 
 endmodule

@@ -13,7 +13,9 @@ files=$(ls "$rtl"/*.sv "$rtl"/models/*.sv)
 files="$files $root/tests/xprop/xprop_tb.sv"
 
 (cd "$out" && timeout 300 "$root/tools/sim.sh" -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 \
-  --top xprop_tb $files -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$@") > "$out/sim.log" 2>&1
+  --top xprop_tb $files -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  -v "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$@") > "$out/sim.log" 2>&1
 sim_status=$?
 
 grep -E "^(ERROR|BENCH)|: (all resets|core_rst_n|assertions)|samples" "$out/sim.log" | head -n 40

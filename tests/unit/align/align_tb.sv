@@ -639,6 +639,21 @@ module align_tb;
     report("even partial, repeated tag");
     check(ev_partial_count == 1 && matched == 4 && ev_dropped_count == 0, "even partial counts");
 
+    // partial block as the only held block, then a full block: the pairs read
+    // ahead of the partial block must not reach its successor
+    for (int len = 1; len <= 11; len++) begin
+      reset_all();
+      add_block(1, 20);
+      add_block(2, 60, len);
+      add_block(3, 60 + len);
+      add_group(1, 40);
+      add_group(3, 120 + len);
+      run_until_done();
+      if (len % 2 == 1) report($sformatf("partial block of %0d at the head", len));
+      check(ev_partial_count == 1 && matched == 2 && ev_nomatch_count == 0 && ev_dropped_count == 0,
+            $sformatf("partial block of %0d at the head: counts", len));
+    end
+
     // head mode, frames of three groups, upstream traffic ignored
     reset_all();
     cfg_head   <= 1'b1;
