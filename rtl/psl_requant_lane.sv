@@ -237,10 +237,16 @@ module psl_requant_lane (
     end
   end
 
+  // row to write back: the row read at the header with this block's nibble
   always_ff @(posedge clk) begin
     if (build) begin
-      buffer_data <= read_row;
-      buffer_data[4*build_nibble +: 4] <= true_exponent;
+      for (int n = 0; n < 16; n++) begin
+        if (4'(n) == build_nibble) begin
+          buffer_data[4*n +: 4] <= true_exponent;
+        end else begin
+          buffer_data[4*n +: 4] <= read_row[4*n +: 4];
+        end
+      end
     end
   end
 

@@ -71,3 +71,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in by the layout scripts after global placement"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, put in by the scan stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the registers never answer with an error, so the AHB-Lite response is always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hsize", "htrans[0]",
+         "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+         "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+         "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a word access with no wait states and no protection; no register has writable bits above bit 15"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.snap_req", "u_core_regs.cfg_ack", "u_core_regs.event_flags",
+        "u_core_regs.loaded", "u_core_regs.snap_ack", "u_link_rx.overflow_pulse",
+        "u_link_rx.u_fifo.write_gray", "u_link_rx.u_fifo.read_gray",
+        "u_link_tx.u_fifo.write_gray", "u_link_tx.u_fifo.read_gray"]
+reason = "four-phase requests and acknowledges, counter-nonzero levels, the overflow toggle and Gray FIFO pointers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_committed"]
+to = ["u_core_regs.config_q"]
+reason = "the committed configuration is static while cfg_req is high and is loaded after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snap_data"]
+to = ["u_ahb_regs.counters_q"]
+reason = "the snapshot is static while snap_ack is high and is taken after the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_occ.scan_open", "u_link_occ.scan_open"]
+reason = "the clock controller's copy of scan_en, latched while scan_clk is low, enters the functional clock through two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "link_rst_n", "hresetn"]
+reason = "asynchronous reset pins, released through a reset synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "link_rst_n", "hresetn"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds the resets static through shift and capture"
