@@ -2,6 +2,9 @@
 include tools/tools.mk
 
 BUILD := build/flow
+# The layout scripts take their folders from the environment
+export FLOW_BUILD = $(BUILD)
+export BACK_END_BUILD = $(BACK_END)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD)/synth/organza_psl.v
@@ -91,9 +94,10 @@ check-floorplan-negative: $(BUILD)/6_detail_place.def
 	else grep "^FAIL" $(BUILD)/fault_pin_moved.log; fi
 
 # Drawn large enough for the cells to show, then scaled down
-layout-image: $(BUILD)/6_detail_place.odb
-	LAYOUT_DEF=$(BUILD)/6_detail_place.def LAYOUT_IMAGE=$(BUILD)/layout_full.png $(OPENROAD) scripts/layout_image.tcl
-	convert $(BUILD)/layout_full.png -resize 800x -colors 64 doc/layout.png
+# The README's picture: the routed layout, drawn large enough for the cells
+# to show, then scaled down
+layout-image: $(BACK_END)/routed.png
+	convert $(BACK_END)/routed.png -resize 800x -colors 64 doc/layout.png
 
 include flow/back_end.mk
 include scripts/checks.mk

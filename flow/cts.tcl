@@ -1,5 +1,5 @@
 # Clock trees, timing repair with the trees in place, and legalization
-set be_dir build/be
+set be_dir [expr {[info exists ::env(BACK_END_BUILD)] ? $::env(BACK_END_BUILD) : "build/be"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set_thread_count 8
@@ -259,6 +259,31 @@ dict for {key net_name} $macro_clocks {
   insert_buffer -buffer_cell $sram_buffer_master -net [$parent getName] -load_pins [get_pins "$inst_name/$pin_name"] \
     -location $location -buffer_name sram_clock -net_name sram_clock
   puts [format "  %s/%s beside %s" $inst_name $pin_name [$leaf_driver getName]]
+}
+
+# Controllers' own flops
+# The few flops of each controller sit on its port's net beside the pin. A
+# buffer of their own puts them behind a tree like every other register.
+foreach port {core_clk link_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set pins {}
+  set location {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match DFF* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+      if {$location eq ""} {
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+      -location $location -buffer_name ${port}_controller -net_name ${port}_controller
+    puts "Controller flops on $port: [llength $pins], behind their own buffer"
+  }
 }
 
 # Test modes

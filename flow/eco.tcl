@@ -1,5 +1,5 @@
 # ECO on the routed database: hold and setup repair with an incremental route
-set be_dir build/be
+set be_dir [expr {[info exists ::env(BACK_END_BUILD)] ? $::env(BACK_END_BUILD) : "build/be"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set stage_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "9_final"}]

@@ -1,5 +1,5 @@
 # Fill, final checks and the final database, DEF and netlist
-set be_dir build/be
+set be_dir [expr {[info exists ::env(BACK_END_BUILD)] ? $::env(BACK_END_BUILD) : "build/be"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "8_route"}]

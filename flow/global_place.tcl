@@ -5,6 +5,11 @@ set_thread_count 8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port buffers
+# Every input and output that switches gets a buffer of its own beside its
+# pin, so that the pin sees one cell's load and drive, not a wire into logic.
+buffer_ports -inputs -outputs
+
 # Link port registers
 # Each RX and TX port register, with the gate between it and its pin, is held
 # in the strip between the south edge and its FIFO, under its own pins.

@@ -1,7 +1,7 @@
 # Kit views and the slow corner, read by every stage
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,4 +1,4 @@
-include = "signoff/organza_psl.limits.toml"
+include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.bumps.toml"]
 design = "design.json"
 
 [files]
