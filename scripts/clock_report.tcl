@@ -70,8 +70,8 @@ proc check {what value limit} {
 
 # Latency counts from the clock port, controller included, as the late
 # arrival with the constraints' derates. Skew is the spread of those
-# arrivals over the registers behind the controller, because the
-# controller's own flops sit on the port's net.
+# arrivals over the registers behind the controller. The controller's own
+# flops run on the clock ahead of it, beside the pin, and are reported apart.
 puts [format "Clock report of %s (%s wires)" $database [expr {$routed ? "extracted" : "estimated"}]]
 foreach clock {core_clk link_clk hclk scan_clk} {
   set port_net [[$block findBTerm $clock] getNet]
@@ -84,7 +84,8 @@ foreach clock {core_clk link_clk hclk scan_clk} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     set name "[$inst getName]/[lindex [split [get_full_name $pin] /] end]"
-    if {[[$inst findITerm [lindex [split $name /] end]] getNet] eq $port_net} {
+    if {[[$inst findITerm [lindex [split $name /] end]] getNet] eq $port_net
+        || [string match u_*_occ.* [$inst getName]]} {
       lappend controller $arrival
       continue
     }
@@ -109,7 +110,7 @@ foreach clock {core_clk link_clk hclk scan_clk} {
     check "$clock TX port registers" [tcl::mathfunc::max {*}$tx] $tx_limit
   }
   if {[llength $controller]} {
-    puts [format "  controller flops on the port net: %d, %.1f to %.1f ps" [llength $controller] \
+    puts [format "  controller flops: %d, %.1f to %.1f ps" [llength $controller] \
       [tcl::mathfunc::min {*}$controller] [tcl::mathfunc::max {*}$controller]]
   }
 }
