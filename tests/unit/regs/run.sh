@@ -20,7 +20,9 @@ grep -E "^(ERROR|BENCH)" "$out/verilator.log" | head -n 20
 echo "Verilator: $(grep -E '^BENCH' "$out/verilator.log" | tail -n 1)"
 verdict "$out/verilator.log" || status=1
 
-(cd "$out" && "$root/tools/sim.sh" --top regs_tb $files "$@") > "$out/sim.log" 2>&1
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+(cd "$out" && "$root/tools/sim.sh" --top regs_tb $files -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$@") > "$out/sim.log" 2>&1
 echo "simulator: $(grep -E '^BENCH' "$out/sim.log" | tail -n 1)"
 verdict "$out/sim.log" || status=1
 
