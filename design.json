@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,7 +74,10 @@
   ],
   "bench": {
     "top": "organza_psl_tb",
-    "files": ["tb/psl_tb_pkg.sv", "tb/organza_psl_tb.sv"],
+    "files": [
+      "tb/psl_tb_pkg.sv",
+      "tb/organza_psl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
