@@ -101,6 +101,7 @@ layout-image: $(BACK_END)/routed.png
 
 include flow/back_end.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Sign-off rebuilds everything to GDS, runs the sign-off command on the final
 # layout and then our own checks; every step runs, and the target fails if any

@@ -184,3 +184,57 @@ The FIFOs are reset from both sides: ``core_rst_n & link_rst_n`` is
 synchronized into each clock, so a reset of either domain flushes both
 FIFOs. After a core reset the core asks for the committed configuration and
 holds the data path until it arrives.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist: 8,835 um2 of logic
+cells and 18,726 um2 of macros at 52% utilization, with the long edge 1.6
+times the short one. The row count is chosen next to the one that the area
+asks for so that the core's top edge, and every macro flush with it, sits
+on an M4 track of the macros' pins. That gives a core of 292.03 x 182.52 um
+(51.7%) inside a die of 294.19 x 184.68 um.
+
+================================= ===============================================
+Area                              Placement
+================================= ===============================================
+Alignment banks (8 x 256x128)     one row along the north edge, four pairs; each
+                                  pair is bank A's and bank B's slice of the same
+                                  128 bits, facing each other across a 14 um channel
+Exponent history (8 x 256x64)     four face-to-face pairs stacked down the east
+                                  edge, 1.92 um apart, beside the requantizer
+RX FIFO (4 x 64x64)               just north of the ``rx_data`` pins, south-west
+TX FIFO (4 x 64x64)               just north of the ``tx_data`` pins, south
+Link port registers               a 10.8 um strip along the south edge, under
+                                  their own pins
+Combiner input registers          south-west, beside the west pins
+================================= ===============================================
+
+Pins use M5 on the south and north edges and M6 on the west and east. Every
+macro has a 2 um halo. The stacked history pairs keep 40 M4 tracks apart
+because abutted macros put pins of both at the shared edge, where the router
+cannot keep M4 spacing.
+
+Clock trees
+-----------
+
+============ ============================== ======================================
+Tree         Root                           Sinks
+============ ============================== ======================================
+core_clk     output of the core controller  every core register and the 24 core-
+             (moved beside its north pin)   side macro clock pins
+link_clk     output of the link controller  link registers in the south strip and
+             (moved beside the south pin)   the FIFO macros' link-side pins
+TX branch    the same output, own buffer    the 256 TX port registers only
+hclk         output of the hclk test mux    AHB-Lite registers
+scan_clk     scan_clk pin                   the controllers' scan legs
+============ ============================== ======================================
+
+Clock wires are estimated on M5, where the trunks run, and the trees use
+LVT and SLVT buffers. Each SRAM clock pin gets a buffer of its own on the
+net that feeds the nearest leaf buffer, so that a macro is clocked with the
+flops around it; one 25 fF macro pin on a shared leaf cost about 40 ps.
+The controllers' own flops run on the clock ahead of the controller and sit
+behind a buffer beside the pin. Insertion delay (controller included) and
+skew are measured from the routed database by ``scripts/clock_report.tcl``
+and recorded in the run records.

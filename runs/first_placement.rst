@@ -35,6 +35,19 @@ hold buffers at the fast corner are still to come (about 2,800 by the plan), so
 the routed block will hold about 79,000 instances at LANES = 8, against
 the 50,000 of the plan. LANES = 6 saves about 7,000 cells.
 
+Choice of LANES
+---------------
+
+The sizing rule of the plan sets ``LANES`` from 6 to 8 to come nearest
+50,000 placed instances. With the growth that this run measured, 8 lanes
+place about 79,000 instances and 6 lanes about 70,000, so both miss the
+figure by far, and 6 would be the nearer. ``LANES`` stays 8: 6 lanes would
+cut the throughput to 6.64 G sums/s against the specification's 8.847 and
+the macros from 24 to 20, to save about 11% of the instances. The excess
+comes from the design itself (the 88-entry tag FIFO with its search
+registers, the packer's and unpacker's unit buffers, and one inverter on
+each QN-only scan flop's output), and it stays listed as an open item.
+
 Floorplan
 ---------
 

@@ -79,6 +79,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree, put in by the scan stitching"
 
 [[allow]]
+what = "latch"
+names = ["u_core_occ.scan_open", "u_link_occ.scan_open"]
+reason = "each clock controller keeps a copy of scan_en in a latch open while scan_clk is low, as its scan-leg clock gate does, to know when the scan leg has closed"
+
+[[allow]]
 what = "constant_output"
 names = ["hresp"]
 reason = "the registers never answer with an error, so the AHB-Lite response is always OKAY"
