@@ -78,9 +78,10 @@ floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/6_detail_place.odb check-floorplan
 
-# CI runs the flow through global placement and holds it to the floorplan
-ci-flow: $(BUILD)/4_global_place.odb
-	CHECK_DEF=$(BUILD)/4_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+# CI runs the flow through global placement, legalizes it so that the halos
+# and pins can be judged, and holds the placed design to the floorplan
+ci-flow: $(BUILD)/6_detail_place.odb
+	CHECK_DEF=$(BUILD)/6_detail_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/6_detail_place.odb
 	CHECK_DEF=$(BUILD)/6_detail_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl

@@ -120,6 +120,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 3

@@ -88,6 +88,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # half a cycle where the chain passes from one clock tree to another.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
 set test_mode [$block findNet test_mode]
 set lockups 0
 set report [open $build_dir/scan_chains.txt w]
@@ -134,11 +136,23 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
   }
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$k"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$k"]
   [$gate findITerm A] connect $source
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $scan_out
+  [$gate findITerm Y] connect $gated
   $gate setLocation {*}[[$block findInst [lindex $chain end]] getLocation]
   $gate setPlacementStatus PLACED
+
+  # The port gets a buffer of its own beside its pin, like every other port.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $scan_out
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 close $report
 

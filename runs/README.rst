@@ -1,23 +1,28 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% on-chip variation, the setup uncertainty
-of each clock and ideal clocks, on the scan netlist after detailed
-placement. Slacks are in ps; areas are the LEF areas of the logic cells, in
-square microns.
+Each row is a run of the flow that decided something. Slacks are in ps,
+at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and the
+setup uncertainty of each clock; hold is the worst at FF or SS. Placement
+rows use ideal clocks, later rows the built trees. Area is the LEF area of
+the logic cells in square microns, taps and fill left out. DRC counts the
+router's markers on the final database.
 
-=================== ============ ======== ========= ======== ======== ========= ========= =========
-Run                 Stage        core_clk link_clk  hclk     TNS      Hold      Overflow  Area
-                                 WNS      WNS       WNS                         (global)
-=================== ============ ======== ========= ======== ======== ========= ========= =========
-clock_mux_as_rtl    synthesis    -720     -1074     -740     n/a      n/a       n/a       8,836
-first_placement     detailed     +36.5    +307.2    +1264.5  0        +27.6     0.099     10,193
-                    placement
-=================== ============ ======== ========= ======== ======== ========= ========= =========
-
-No run has reached clock tree synthesis or routing yet, so no DRC count is
-recorded.
+=============== ============ ======== ======== ===== ====== ======== ===== ========
+Run             Stage        core_clk link_clk TNS   Hold   Overflow DRC   Area
+                             WNS      WNS
+=============== ============ ======== ======== ===== ====== ======== ===== ========
+clock_mux_as    synthesis    -720     -1074    n/a   n/a    n/a      n/a   8,836
+_rtl
+first_placement detailed     +36.5    +307.2   0     +27.6  0        n/a   10,193
+                placement
+first_route     routed,      +60.6    +118.9   0     +7.1   0        6     n/a
+(abutted)       ECO
+first_route     routed,      +60.6    +118.9   0     +7.1   0        0     n/a
+(gap)           ECO
+second_route    whole        +34.7    +113.2   0     +8.2   0        0     10,650
+                sign-off
+=============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
 -------
@@ -26,3 +31,7 @@ Records
   register in functional mode.
 - ``first_placement.rst``: first synthesis, floorplan, scan insertion and
   placement of the complete RTL.
+- ``first_route.rst``: first clock tree, routing, ECO and GDS, and the first
+  whole sign-off.
+- ``second_route.rst``: the layout with port buffers and the controllers'
+  own clock buffer, and the second whole sign-off.

@@ -294,8 +294,15 @@ if {[info exists ::env(CHECK_CHAINS)]} {
       set inst [$next getInst]
       set master [[$inst getMaster] getName]
       if {[string match AND2* $master]} {
-        if {[[[$inst findITerm Y] getNet] getName] ne "scan_out\[$k\]"} {
-          fault "chain $k ends on [[[$inst findITerm Y] getNet] getName]"
+        # the gate drives the port, or the port's buffer
+        set out [[$inst findITerm Y] getNet]
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set out [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+        if {[$out getName] ne "scan_out\[$k\]"} {
+          fault "chain $k ends on [$out getName]"
         }
         break
       }

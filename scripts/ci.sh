@@ -33,9 +33,9 @@ check unit_regs tests/unit/regs/run.sh
 check unit_occ tests/occ/run.sh
 check xprop tests/xprop/run.sh
 
-# sign-off checks on the sources: lock, design, bench and mutants
+# sign-off checks on the sources: lock, design, bench, mutants and coverage
 check signoff_function signoff run signoff/organza_psl.toml -j 8 --out build/ci/signoff_function \
-  --only lock,design,bench,mutants
+  --only lock,design,bench,mutants,coverage
 
 # the flow through global placement, its equivalence check and the early sign-off
 check flow make ci-flow
