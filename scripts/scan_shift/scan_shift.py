@@ -70,7 +70,9 @@ def chain_stage(cells, name, pin):
         return name, "QN", True, "flop"
     if pin == "D" and master.startswith("DLL"):
         return name, "Q", False, "lockup"
-    if pin == "A" and master.startswith("AND2") and pins.get("Y", "").startswith("scan_out["):
+    # the gate that holds scan_out low outside test mode, on the port or its buffer
+    if pin == "A" and master.startswith("AND2") and (
+            pins.get("Y", "").startswith("scan_out[") or name.startswith("scan_out_gate_")):
         return name, "Y", False, "gate"
     return None
 
