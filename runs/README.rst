@@ -22,6 +22,8 @@ first_route     routed,      +60.6    +118.9   0     +7.1   0        0     n/a
 (gap)           ECO
 second_route    whole        +34.7    +113.2   0     +8.2   0        0     10,650
                 sign-off
+third_route     whole        +72.5    +122.9   0     +8.2   0        0     10,644
+                sign-off
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -35,3 +37,5 @@ Records
   whole sign-off.
 - ``second_route.rst``: the layout with port buffers and the controllers'
   own clock buffer, and the second whole sign-off.
+- ``third_route.rst``: the layout with the test bypass from kit cells and
+  the scan_out buffers, and the third whole sign-off.

@@ -12,29 +12,29 @@ with a 1105.92 MHz core clock, 8 lanes and 24 SRAM macros.
 ## Status
 
 The figures below come from the whole sign-off run of 23 December 2026 at
-01:41 UTC on the layout built from commit `ae788c2`, with the clock-tree
-figures from `scripts/clock_report.tcl` on the same routed database. The
-block is **not signed off**: that run ended SIGNOFF FAIL, and the open items
-stand in [signoff/pending](signoff/pending). Later commits fix four of them
-in the RTL and the flow; a whole run has not yet confirmed those fixes.
+02:45 UTC on the layout built from commit `ec1a114` (record:
+[runs/third_route.rst](runs/third_route.rst)), with the clock-tree figures
+from `scripts/clock_report.tcl` on the same routed database. The block is
+**not signed off**: the static IR drop is over its limit, and the run's
+figures are not yet recorded in `runs/signoff.csv`. The open items stand
+in [signoff/pending](signoff/pending).
 
 | Target (specification) | Measured | Met |
 |---|---|---|
-| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +34.7 ps worst (func +37.3, capture +34.7, shift +48.1) | yes |
+| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +72.5 ps worst (func +76.0, capture +72.5, shift +136.1) | yes |
 | Hold at FF and SS, 8 ps uncertainty | +8.2 ps worst (FF) | yes |
 | Throughput, bench workload | 8.8474 G sums/s (goal 8.847) | yes |
 | Latency RX header to TX header | 28.16 ns (limit 37.061) | yes |
-| Skew per domain | core_clk 29.5 ps, link_clk 13.5 ps, hclk 2.4 ps (limit 80) | yes |
-| Insertion delay, controller included | core_clk 300.4 ps, link_clk 180.7 ps (limit 350); TX port registers 179.9 ps (plan 230) | yes |
-| SLVT share | about 5% of cells (limit 32%) | yes |
-| Scan chains | 16 chains of 794 to 795 flops, 33 lockup latches | yes |
+| Skew per domain | core_clk 39.8 ps, link_clk 10.5 ps, hclk 1.7 ps (limit 80) | yes |
+| Insertion delay, controller included | core_clk 303.8 ps, link_clk 169.9 ps (limit 350); TX port registers 169.9 ps (plan 230) | yes |
+| SLVT share | 9.3% of cells (limit 32%) | yes |
+| Scan chains | 16 chains of 794 to 795 flops, 33 lockup latches; shift simulation passes | yes |
 | Utilization at the floorplan | 51.7% of a 292.03 x 182.52 um core (55.5% after routing) | yes |
-| Static IR drop per rail | VDD 7.02%, VSS 5.69% (limit 2%) | **no** |
-| Slew limits | 7 hold-buffer outputs over 0.32 ns | **no** |
-| Placed instances, about 50,000 | 80,649 at LANES = 8 | **no** |
-| DRC, LVS, routing | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7) | yes |
-| Coverage, mutants | lines 99.6%, branches 99.0%; mutants 96.7%, control 90% | yes |
-| Power (workload, typical, SRAMs estimated) | 172.5 mW, 132 mW of it in the macros | — |
+| Static IR drop per rail | VDD 7.02%, VSS 5.66% (limit 2%) | **no** |
+| Placed instances, about 50,000 | 81,181 at LANES = 8 | **no** |
+| DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | yes |
+| Coverage, mutants | lines 99.6%, branches 99.0%; mutants 93.3%, control 90% | yes |
+| Power (workload, typical, SRAMs estimated) | 172.5 mW, 132.1 mW of it in the macros | — |
 
 RTL freeze: the RTL is frozen at commit `0fdde48`. From there on an RTL
 change needs a reason from a report, a review or a failing test.
