@@ -95,14 +95,14 @@ check-floorplan-negative: $(BUILD)/6_detail_place.def
 	else grep "^FAIL" $(BUILD)/fault_pin_moved.log; fi
 
 # Drawn large enough for the cells to show, then scaled down
+include flow/back_end.mk
+include scripts/checks.mk
+include flow/handoff.mk
+
 # The README's picture: the routed layout, drawn large enough for the cells
 # to show, then scaled down
 layout-image: $(BACK_END)/routed.png
 	convert $(BACK_END)/routed.png -resize 800x -colors 64 doc/layout.png
-
-include flow/back_end.mk
-include scripts/checks.mk
-include flow/handoff.mk
 
 # Sign-off rebuilds everything to GDS, runs the sign-off command on the final
 # layout and then our own checks; every step runs, and the target fails if any
