@@ -1,11 +1,26 @@
 # Organza-PSL build: synthesis, layout and sign-off
 include tools/tools.mk
 
-BUILD := build/flow
+# Level: the 6-lane block organza_psl (the default) or the 8-lane derivative
+# organza_psl_x8, each from its own design file and in its own build folder.
+# The design file's defines (PSL_LANES) reach synthesis and equivalence.
+LEVEL ?= organza_psl
+LEVELS := organza_psl organza_psl_x8
+ifeq ($(LEVEL),organza_psl)
+DESIGN_FILE := design.json
+LEVEL_BUILD := build
+else
+DESIGN_FILE := designs/$(LEVEL).json
+LEVEL_BUILD := build/$(LEVEL)
+endif
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); $(1)')
+RTL := $(call design_field,print(" ".join(d["files"])))
+export RTL_DEFINES := $(call design_field,print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items())))
+
+BUILD := $(LEVEL_BUILD)/flow
 # The layout scripts take their folders from the environment
 export FLOW_BUILD = $(BUILD)
 export BACK_END_BUILD = $(BACK_END)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD)/synth/organza_psl.v
 
@@ -26,7 +41,7 @@ model:
 	$(MAKE) -C model model
 
 # Synthesis
-$(eval $(call content_stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,synth,$(DESIGN_FILE) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.md5
 	mkdir -p $(BUILD)/synth

@@ -1,7 +1,7 @@
 # Back end: clock tree, routing, fill, GDS and the ECO round, each stage from
 # the database of the one before, in build/be
 
-BACK_END := build/be
+BACK_END := $(LEVEL_BUILD)/be
 PLACED_DB ?= $(BUILD)/6_detail_place.odb
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 

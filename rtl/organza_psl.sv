@@ -1,6 +1,12 @@
 // Organza-PSL top level
+
+// Lane count of the level being built: 6 unless its design file sets PSL_LANES
+`ifndef PSL_LANES
+`define PSL_LANES 6
+`endif
+
 module organza_psl #(
-  parameter int LANES = 6
+  parameter int LANES = `PSL_LANES
 ) (
   // link RX and TX
   input  logic         link_clk,

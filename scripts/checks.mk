@@ -1,7 +1,7 @@
 # Own checks on the placed layout: scan shift and the remaining targets
 # A later database can stand in for the placed one (SCAN_DB=build/be/9_final.odb).
-CHECK_LAYOUT ?= build/flow
-CHECK_BUILD ?= build/dft
+CHECK_LAYOUT ?= $(BUILD)
+CHECK_BUILD ?= $(LEVEL_BUILD)/dft
 SCAN_STAGE ?= 6_detail_place
 SCAN_DB ?= $(CHECK_LAYOUT)/$(SCAN_STAGE).odb
 SCAN_NETLIST := $(CHECK_BUILD)/organza_psl_scan.v

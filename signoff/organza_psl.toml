@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.bumps.toml"]
+include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.bumps.toml"]
 design = "design.json"
 
 # The layout judged; another stage can be named with -D layout=...
@@ -9,96 +9,6 @@ layout = "build/be/10_eco"
 synth = "build/flow/synth/organza_psl.v"
 def = "$layout.def"
 gds = "$layout.gds"
-
-# Modes, each with its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# Every input is driven by BUFx2 and every output sees 5 fF (the
-# specification's port table)
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# In shift the functional ports keep their budgets against scan_clk, so that
-# no path is left untimed while the trees run on the scan clock
-[[timing.port]]
-name = ["rx_data*", "tx_data*"]
-modes = ["shift"]
-input_ns = [0.832, 0.832]
-output_ns = [0.832, 0.832]
-
-[[timing.port]]
-name = ["cmb_*"]
-modes = ["shift"]
-input_ns = [0.407, 0.407]
-output_ns = [0.407, 0.407]
-
-[[timing.port]]
-name = ["h*", "irq"]
-modes = ["shift"]
-input_ns = [2.0, 2.0]
-output_ns = [2.0, 2.0]
-
-# SRAM macros: the kit's abstracts and typical-only timing, our own models
-[[macro]]
-name = "fakeram_256x128"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["rtl/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-# Scan is stitched after global placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are put in by the layout scripts after global placement"
-
-# Structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock tree, put in by the scan stitching"
-
-[[allow]]
-what = "latch"
-names = ["u_core_occ.scan_open", "u_link_occ.scan_open"]
-reason = "each clock controller keeps a copy of scan_en in a latch open while scan_clk is low, as its scan-leg clock gate does, to know when the scan leg has closed"
-
-[[allow]]
-what = "constant_output"
-names = ["hresp"]
-reason = "the registers never answer with an error, so the AHB-Lite response is always OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hsize", "htrans[0]",
-         "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
-         "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
-         "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "every access is a word access with no wait states and no protection; no register has writable bits above bit 15"
 
 [[allow]]
 what = "unread_input"
@@ -111,41 +21,3 @@ names = ["cmb_sum[192]", "cmb_sum[193]", "cmb_sum[194]", "cmb_sum[195]", "cmb_su
          "cmb_sum[240]", "cmb_sum[241]", "cmb_sum[242]", "cmb_sum[243]", "cmb_sum[244]", "cmb_sum[245]", "cmb_sum[246]", "cmb_sum[247]",
          "cmb_sum[248]", "cmb_sum[249]", "cmb_sum[250]", "cmb_sum[251]", "cmb_sum[252]", "cmb_sum[253]", "cmb_sum[254]", "cmb_sum[255]"]
 reason = "the combiner port is 256 bits wide for 8 lanes; at LANES = 6 lanes 6 and 7 (bits 255 to 192) are not read"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.snap_req", "u_core_regs.cfg_ack", "u_core_regs.event_flags",
-        "u_core_regs.loaded", "u_core_regs.snap_ack", "u_link_rx.overflow_pulse",
-        "u_link_rx.u_fifo.write_gray", "u_link_rx.u_fifo.read_gray",
-        "u_link_tx.u_fifo.write_gray", "u_link_tx.u_fifo.read_gray"]
-reason = "four-phase requests and acknowledges, counter-nonzero levels, the overflow toggle and Gray FIFO pointers, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.cfg_committed"]
-to = ["u_core_regs.config_q"]
-reason = "the committed configuration is static while cfg_req is high and is loaded after the request has passed its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.snap_data"]
-to = ["u_ahb_regs.counters_q"]
-reason = "the snapshot is static while snap_ack is high and is taken after the acknowledge has passed its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_occ.scan_open", "u_link_occ.scan_open"]
-reason = "the clock controller's copy of scan_en, latched while scan_clk is low, enters the functional clock through two stages"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n", "link_rst_n", "hresetn"]
-reason = "asynchronous reset pins, released through a reset synchronizer in each domain that they clear"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift", "capture"]
-from = ["core_rst_n", "link_rst_n", "hresetn"]
-reason = "in test mode the reset synchronizers are bypassed and the tester holds the resets static through shift and capture"
