@@ -31,7 +31,14 @@ set_design_rules -same_polarity
 
 # Arrays become plain registers, named as the reference of the equivalence
 # check names them.
-read_rtl -top organza_psl -arrays registers $rtl
+# A level's defines (PSL_LANES) come from its design file through RTL_DEFINES
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top organza_psl -arrays registers {*}$defines $rtl
 link_design organza_psl
 read_sdc -read_dir /opt/signoff $sdc
 
