@@ -24,7 +24,7 @@ export BACK_END_BUILD = $(BACK_END)
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD)/synth/organza_psl.v
 
-.PHONY: model synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative equivalence layout-image bumps signoff ci clean FORCE
+.PHONY: model synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative equivalence layout-image bumps occ-sdf signoff-level signoff ci clean FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a stamp that is rewritten only when the checksums of
@@ -61,7 +61,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl))
-$(eval $(call content_stamp,detail_place,flow/detail_place.tcl flow/report_timing.tcl))
+$(eval $(call content_stamp,detail_place,flow/detail_place.tcl flow/corners.tcl flow/report_timing.tcl))
 
 $(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.md5
 	SYNTH_NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1 \
@@ -119,21 +119,32 @@ include flow/handoff.mk
 layout-image: $(BACK_END)/routed.png
 	convert $(BACK_END)/routed.png -resize 800x -colors 64 doc/layout.png
 
-# Sign-off rebuilds everything to GDS, runs the sign-off command on the final
-# layout and then our own checks; every step runs, and the target fails if any
-# of them failed.
+# Sign-off of one level rebuilds it to GDS, runs the sign-off command on the
+# final layout and then our own checks; every step runs, and the target fails
+# if any of them failed.
 # The feed points follow the M9 straps of the final layout, so they are
 # written again from its DEF before every sign-off run.
 bumps: $(BACK_END)/10_eco.odb
-	python3 scripts/bump_sources.py $(BACK_END)/10_eco.def signoff/organza_psl.bumps.toml
+	python3 scripts/bump_sources.py $(BACK_END)/10_eco.def signoff/$(LEVEL).bumps.toml
+
+# The clock controllers with SS and FF delays, on the routed block
+occ-sdf: $(BACK_END)/10_eco.odb
+	OCC_SDF_DIR=$(CURDIR)/$(LEVEL_BUILD)/occ_sdf tools/occ_sdf_sim.sh
 
 SIGNOFF_FLAGS ?=
-signoff: place back-end bumps
+signoff-level: place back-end bumps
 	status=0; \
-	signoff run signoff/organza_psl.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) targets || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(BACK_END)/10_eco.odb CHECK_BUILD=build/dft/final || status=1; \
+	$(MAKE) targets TARGETS_PLACED=$(BACK_END)/10_eco.def || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(BACK_END)/10_eco.odb CHECK_BUILD=$(LEVEL_BUILD)/dft/final || status=1; \
+	$(MAKE) occ-sdf || status=1; \
+	exit $$status
+
+# Both levels, one after the other
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
 # The checks that CI runs, with a closing count

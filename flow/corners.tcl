@@ -1,5 +1,21 @@
 # Views at the slow and fast corners, the test modes and the slack report,
 # shared by the stages from the clock tree on
+
+# Electrical repair
+# test_mode and scan_en are held constant in every mode, which hides the
+# slew of their long, heavily loaded nets from repair, so they are freed for
+# the electrical repair alone.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# Detailed placement times the slow corner alone and takes only the repair
+if {[info exists ::placement_stage]} {
+  return
+}
+
 set be_dir [expr {[info exists ::env(BACK_END_BUILD)] ? $::env(BACK_END_BUILD) : "build/be"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}

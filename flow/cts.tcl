@@ -270,12 +270,7 @@ report_cts
 # Timing repair
 # Every SRAM input needs 50 ps of hold at both corners, and the delay cells
 # do that with the fewest instances, so they are allowed for hold alone.
-# test_mode and scan_en are held constant in every mode, which hides the
-# slew of their long, heavily loaded nets from repair, so they are freed for
-# the electrical repair alone.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_electrical
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5

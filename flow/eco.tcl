@@ -36,12 +36,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# test_mode and scan_en are held constant in every mode, which hides the
-# slew of their long, heavily loaded nets from repair, so they are freed for
-# the electrical repair alone.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_electrical
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 3
