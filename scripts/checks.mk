@@ -38,9 +38,11 @@ scan-shift-negative: $(SCAN_NETLIST)
 	done; \
 	exit $$status
 
-targets: $(CHECK_LAYOUT)/$(SCAN_STAGE).def
-	python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def \
-	  --placed $(CHECK_LAYOUT)/$(SCAN_STAGE).def --chains $(CHECK_LAYOUT)/scan_chains.txt
+# Sign-off counts the routed database (TARGETS_PLACED=build/be/10_eco.def).
+TARGETS_PLACED ?= $(CHECK_LAYOUT)/$(SCAN_STAGE).def
+targets: $(TARGETS_PLACED)
+	python3 scripts/targets.py --level $(LEVEL) --floorplan $(CHECK_LAYOUT)/1_floorplan.def \
+	  --placed $(TARGETS_PLACED) --chains $(CHECK_LAYOUT)/scan_chains.txt
 
 # The targets must fail on a chain list short of one chain and on a layout
 # whose cells are all SLVT
@@ -48,11 +50,11 @@ targets-negative: $(CHECK_LAYOUT)/$(SCAN_STAGE).def
 	mkdir -p $(CHECK_BUILD)
 	awk '$$1 == "chain" { keep = $$2 != 15 } keep' $(CHECK_LAYOUT)/scan_chains.txt > $(CHECK_BUILD)/fault_chains.txt
 	sed -E '/^ +- /s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(CHECK_LAYOUT)/$(SCAN_STAGE).def > $(CHECK_BUILD)/fault_slvt.def
-	if python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_LAYOUT)/$(SCAN_STAGE).def \
+	if python3 scripts/targets.py --level $(LEVEL) --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_LAYOUT)/$(SCAN_STAGE).def \
 	    --chains $(CHECK_BUILD)/fault_chains.txt > $(CHECK_BUILD)/fault_chains.log; \
 	  then echo "targets passed a list of 15 chains" >&2; false; fi
 	grep "^FAIL scan chains " $(CHECK_BUILD)/fault_chains.log
-	if python3 scripts/targets.py --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_BUILD)/fault_slvt.def \
+	if python3 scripts/targets.py --level $(LEVEL) --floorplan $(CHECK_LAYOUT)/1_floorplan.def --placed $(CHECK_BUILD)/fault_slvt.def \
 	    --chains $(CHECK_LAYOUT)/scan_chains.txt > $(CHECK_BUILD)/fault_slvt.log; \
 	  then echo "targets passed a layout of SLVT cells" >&2; false; fi
 	grep "^FAIL SLVT share" $(CHECK_BUILD)/fault_slvt.log
