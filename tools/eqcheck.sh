@@ -20,8 +20,10 @@ for vt in RVT LVT SLVT; do
 done
 macro_libs="$lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib"
 
+defines=$(for define in ${RTL_DEFINES:-}; do echo -D $define; done)
+
 gatesyn ref --names flat --top organza_psl $(for lib in $libs $macro_libs; do echo --lib $lib; done) \
-  -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+  $defines -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
 cp "$synth_dir/organza_psl.v" "$work/in/net.v"
 cp -r "$synth_dir/stages" "$work/in/stages"
 

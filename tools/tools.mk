@@ -8,3 +8,7 @@ LAYOUT ?= laypnr -threads 8 -exit
 EQUIVALENCE ?= tools/eqcheck.sh
 # Pictures and DEF reading: OpenROAD itself
 OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+# Equivalence of the placed database with the RTL, scan outputs left out,
+# and of the same netlist with one fault, which must fail
+EQUIVALENCE_PLACED ?= tools/eqcheck_placed.sh
+EQUIVALENCE_PLACED_DIR ?= $(BUILD)/equivalence_placed

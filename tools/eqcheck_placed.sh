@@ -1,0 +1,98 @@
+#!/bin/sh
+# Equivalence of a placed database with the RTL, scan outputs left out
+# tools/eqcheck_placed.sh [--fault] DATABASE SYNTH_DIR WORK_DIR RTL_FILES...
+set -e
+case="placed"
+if [ "$1" = "--fault" ]; then
+  case="fault"
+  shift
+fi
+database=$(realpath "$1")
+stages=$(realpath "$2/stages")
+mkdir -p "$3"
+work="$(realpath "$3")/$case"
+shift 3
+root=$(pwd)
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Netlist of the database
+SCAN_DB="$database" SCAN_NETLIST="$work/in/placed.v" \
+  laypnr -threads 4 -exit "$root/scripts/scan_shift/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+  || { tail -20 "$work/write_netlist.log"; exit 5; }
+
+# Scan outputs off the netlist
+# The RTL ties scan_out to 0 and the layout drives it from the chains, so it
+# is compared on neither side. It stays a wire, since its port buffers still
+# name its bits.
+awk 'NR == 1 { header = 1 }
+  header && /^ *scan_out,$/ { next }
+  header && /\);$/ { header = 0 }
+  /^ output (\[[0-9]+:0\] )?scan_out;$/ { sub(/output/, "wire") }
+  { print }' "$work/in/placed.v" > "$work/in/net.v"
+grep -q "^ wire \[15:0\] scan_out;$" "$work/in/net.v" || { echo "scan_out was not found in $database"; exit 5; }
+
+# Fault for the case that must fail: the inverter between tx_data[0]'s
+# register and its port buffer becomes a buffer. A gate changed deep in the
+# logic can leave registers without a partner, and the search then ends after
+# minutes without an answer (exit 2). At the port the difference shows a few
+# ticks after the reset, so the case ends with a counterexample (exit 1).
+if [ "$case" = "fault" ]; then
+  python3 - "$work/in/net.v" <<'EOF' || exit 5
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+port_buffer = re.search(r"^ BUF\w+ \S+ \(\.A\((\S+)\),\s+\.Y\(tx_data\[0\]\)\);$", text, re.M)
+inverter = port_buffer and re.search(r"^ INVx\d+_ASAP7_75t_(\w+) (\S+) \(\.A\(\S+\),\s+\.Y\(%s\)\);$"
+                                     % re.escape(port_buffer.group(1)), text, re.M)
+if not inverter:
+    sys.exit("no inverter before the port buffer of tx_data[0]")
+vt, name = inverter.groups()
+text = text[:inverter.start()] + " BUFx2_ASAP7_75t_%s %s" % (vt, name) + text[inverter.end(2):]
+open(path, "w").write(text)
+print("Fault: %s, the inverter before the port buffer of tx_data[0], is a buffer" % name)
+EOF
+fi
+
+# Reference without the scan outputs, with the level's defines
+lib_dir="$FLOW_HOME/platforms/asap7/lib/NLDM"
+libs=""
+for vt in RVT LVT SLVT; do
+  for group in SEQ INVBUF SIMPLE AO OA; do
+    libs="$libs $(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)"
+  done
+done
+macro_libs="$lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib"
+defines=$(for define in ${RTL_DEFINES:-}; do echo -D $define; done)
+
+gatesyn ref --names flat --top organza_psl $(for lib in $libs $macro_libs; do echo --lib $lib; done) \
+  --remove-port scan_out $defines -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+cp -r "$stages" "$work/in/stages"
+
+lib_list=$(for lib in $libs $macro_libs; do printf "'%s', " "$lib"; done)
+sed -e "s#@LIBS@#${lib_list%, }#" "$root/tools/eqcheck_placed.job" > "$work/job.yaml"
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+
+# Only the taps and end caps, which have no pins, may be dropped
+if [ $status -eq 0 ]; then
+  pinless=$(grep -c "^ [A-Za-z0-9_]* [^ ]* ();$" in/net.v || true)
+  dropped=$(python3 -c 'import json; print(json.load(open("report.json"))["counted"]["instances_dropped"][1])')
+  if [ "$dropped" != "$pinless" ]; then
+    echo "eqcheck dropped $dropped instances of the netlist, which has $pinless without pins"
+    status=1
+  fi
+fi
+
+# The fault must be found where it was made
+if [ "$case" = "fault" ] && [ $status -eq 1 ]; then
+  python3 - <<'EOF'
+import json
+report = json.load(open("report.json"))
+points = [difference["golden"] for difference in report["comparison"]["differences"]]
+if report["verdict"] == "NOT-EQUIVALENT" and "tx_data[0]" in points:
+    print("Found: the netlist differs from the RTL at tx_data[0]")
+EOF
+fi
+exit $status
