@@ -24,7 +24,7 @@ export BACK_END_BUILD = $(BACK_END)
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD)/synth/organza_psl.v
 
-.PHONY: model synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative equivalence layout-image bumps occ-sdf signoff-level signoff ci clean FORCE
+.PHONY: model synth floorplan pdn place ci-flow check-floorplan check-floorplan-negative equivalence equivalence-placed equivalence-placed-negative layout-image bumps occ-sdf signoff-level signoff ci clean FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a stamp that is rewritten only when the checksums of
@@ -53,6 +53,22 @@ equivalence: $(NETLIST)
 	$(EQUIVALENCE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/equivalence.log 2>&1 \
 	  || (tail -20 $(BUILD)/synth/equivalence.log; false)
 	tail -3 $(BUILD)/synth/equivalence.log
+
+# The last netlist of the CI flow against the RTL, with scan_en at 0 and the
+# scan outputs left out
+equivalence-placed: $(BUILD)/6_detail_place.odb
+	mkdir -p $(EQUIVALENCE_PLACED_DIR)
+	$(EQUIVALENCE_PLACED) $(BUILD)/6_detail_place.odb $(BUILD)/synth $(EQUIVALENCE_PLACED_DIR) $(RTL) \
+	  > $(EQUIVALENCE_PLACED_DIR)/placed.log 2>&1 || (tail -20 $(EQUIVALENCE_PLACED_DIR)/placed.log; false)
+	tail -1 $(EQUIVALENCE_PLACED_DIR)/placed.log
+
+# The check must fail on the placed netlist without the inverter before tx_data[0]
+equivalence-placed-negative: $(BUILD)/6_detail_place.odb
+	mkdir -p $(EQUIVALENCE_PLACED_DIR)
+	if $(EQUIVALENCE_PLACED) --fault $(BUILD)/6_detail_place.odb $(BUILD)/synth $(EQUIVALENCE_PLACED_DIR) $(RTL) \
+	  > $(EQUIVALENCE_PLACED_DIR)/fault.log 2>&1; then \
+	  echo "the equivalence check passed a netlist without the inverter before tx_data[0]" >&2; false; \
+	else grep "^Fault" $(EQUIVALENCE_PLACED_DIR)/fault.log; grep "^Found" $(EQUIVALENCE_PLACED_DIR)/fault.log; fi
 
 # Layout stages, each from the database of the one before
 STAGE_SCRIPTS := flow/setup.tcl flow/read_stage.tcl $(SDC)
