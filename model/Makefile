@@ -59,6 +59,8 @@ test:
 cases:
 	$(PYTHON) psl_model.py --write-case workload ../tests/cases/workload
 	$(PYTHON) psl_model.py --write-case head ../tests/cases/head
+	$(PYTHON) psl_model.py --write-case workload ../tests/cases/x8/workload --lanes 8
+	$(PYTHON) psl_model.py --write-case head ../tests/cases/x8/head --lanes 8
 
 clean:
 	rm -rf $(BUILD)

@@ -9,6 +9,7 @@ each local sample is taken and each group header reaches the alignment buffer.
 import argparse
 import os
 import random
+import struct
 import sys
 from dataclasses import dataclass, field
 
@@ -30,12 +31,15 @@ SUM_MAX = (1 << 19) - 1
 # Arithmetic helpers
 
 def sat20(value):
-    return max(SUM_MIN, min(SUM_MAX, value))
+    return SUM_MIN if value < SUM_MIN else SUM_MAX if value > SUM_MAX else value
 
 
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+_SIGNED8 = [signed(value, 8) for value in range(256)]
 
 
 def header_units(lanes=LANES):
@@ -64,9 +68,8 @@ _CRC32_TABLE = _crc32_table()
 
 def crc32_update(crc, payload):
     """Feed one 240-bit payload, bit 239 first, into a running CRC register."""
-    for shift in range(232, -8, -8):
-        byte = (payload >> shift) & 0xFF
-        crc = ((crc << 8) & 0xFFFFFFFF) ^ _CRC32_TABLE[((crc >> 24) ^ byte) & 0xFF]
+    for byte in payload.to_bytes(30, "big"):
+        crc = ((crc << 8) & 0xFFFFFFFF) ^ _CRC32_TABLE[(crc >> 24) ^ byte]
     return crc
 
 
@@ -91,20 +94,21 @@ def crc8_tag(tag):
 
 # Link words
 
+_WORD_UNITS = struct.Struct(">16H")
+
+
 def make_word(word_type, units=(), count=None):
     """Build a 256-bit link word; units fill the payload from unit 0."""
     units = list(units)
     if count is None:
         count = len(units) if word_type == DATA else 0
     header = (word_type << 12) | ((~word_type & 0xF) << 8) | (count & 0xF)
-    word = header << 240
-    for position, unit in enumerate(units):
-        word |= (unit & 0xFFFF) << (224 - 16 * position)
-    return word
+    units = [unit & 0xFFFF for unit in units] + [0] * (UNITS_PER_WORD - len(units))
+    return int.from_bytes(_WORD_UNITS.pack(header, *units), "big")
 
 
 def word_units(word):
-    return [(word >> (224 - 16 * position)) & 0xFFFF for position in range(UNITS_PER_WORD)]
+    return list(_WORD_UNITS.unpack(word.to_bytes(32, "big"))[1:])
 
 
 def word_payload(word):
@@ -215,9 +219,7 @@ def pack_group(group, lanes=LANES):
                 value |= (group.exponents[lane] & 0xF) << (12 - 4 * slot)
         units.append(value)
     for row in group.rows:
-        for lane in range(lanes):
-            in_phase, quadrature = row[lane]
-            units.append(((in_phase & 0xFF) << 8) | (quadrature & 0xFF))
+        units.extend(((in_phase & 0xFF) << 8) | (quadrature & 0xFF) for in_phase, quadrature in row[:lanes])
     return units
 
 
@@ -226,14 +228,10 @@ def unpack_group(units, lanes=LANES):
     exponents = []
     for lane in range(lanes):
         exponents.append((units[2 + lane // 4] >> (12 - 4 * (lane % 4))) & 0xF)
-    rows = []
     base = header_units(lanes)
-    for row in range(ROWS):
-        values = []
-        for lane in range(lanes):
-            unit = units[base + lanes * row + lane]
-            values.append((signed(unit >> 8, 8), signed(unit, 8)))
-        rows.append(values)
+    rows = [[(_SIGNED8[(unit >> 8) & 0xFF], _SIGNED8[unit & 0xFF])
+             for unit in units[base + lanes * row:base + lanes * (row + 1)]]
+            for row in range(ROWS)]
     return Group(units[0], units[1], exponents, rows)
 
 
@@ -244,7 +242,7 @@ def split_groups(units, lanes=LANES):
 
 
 def decompress(mantissa, exponent):
-    return mantissa * (1 << min(exponent, 12))
+    return mantissa << min(exponent, 12)
 
 
 def tag_check_ok(group):
@@ -357,24 +355,32 @@ def combine(group, local_samples, lanes=LANES):
             exponent = group.exponents[lane]
             up_i = decompress(group.rows[row][lane][0], exponent)
             up_q = decompress(group.rows[row][lane][1], exponent)
-            local_i, local_q = local_samples[row][lane] if local_samples else (0, 0)
-            values.append((sat20(up_i + signed(local_i, 16)), sat20(up_q + signed(local_q, 16))))
+            if local_samples:
+                local_i, local_q = local_samples[row][lane]
+                up_i += signed(local_i, 16)
+                up_q += signed(local_q, 16)
+            values.append((sat20(up_i), sat20(up_q)))
         sums.append(values)
     return sums
 
 
-def feedback(error, coef):
-    return (0, error >> 2, error >> 1, error)[coef]
+# f(e) for COEF 0 to 3: none, e >> 2, e >> 1, e
+FEEDBACK_SHIFTS = (None, 2, 1, 0)
 
 
 def quantize_component(values, exponent, coef):
     """Error-feedback quantization of one component's 12 values at one exponent."""
+    shift = FEEDBACK_SHIFTS[coef]
+    mask = (1 << exponent) - 1
     mantissas = []
     error = 0
     for value in values:
-        v = sat20(value + feedback(error, coef))
-        mantissas.append(max(-128, min(127, v >> exponent)))
-        error = v & ((1 << exponent) - 1)
+        if shift is not None:
+            value += error >> shift
+        v = sat20(value)
+        mantissa = v >> exponent
+        mantissas.append(-128 if mantissa < -128 else 127 if mantissa > 127 else mantissa)
+        error = v & mask
     return mantissas
 
 
@@ -667,12 +673,15 @@ def config_register(config):
     return int(config.head) | (config.coef << 1) | (config.defexp << 4) | (config.groups << 8)
 
 
-def write_case(name, directory, seed=None):
+def write_case(name, directory, seed=None, lanes=LANES):
     maker = CASES[name]
-    config, rx_words, samples, sample_cycles, header_cycles = maker() if seed is None else maker(seed)
+    case = maker(lanes=lanes) if seed is None else maker(seed, lanes)
+    config, rx_words, samples, sample_cycles, header_cycles = case
     result = run_chip(config, rx_words, samples, sample_cycles, header_cycles)
     os.makedirs(directory, exist_ok=True)
     generator = "model/psl_model.py --write-case %s" % name
+    if lanes != LANES:
+        generator += " --lanes %d" % lanes
     first = "# generated by %s, do not edit\n" % generator
 
     with open(os.path.join(directory, "config.txt"), "w") as out:
@@ -707,6 +716,8 @@ def main(argv=None):
                         help="write stimulus and expected results of CASE (%s) into DIR"
                         % ", ".join(sorted(CASES)))
     parser.add_argument("--seed", type=int, help="random seed of the case")
+    parser.add_argument("--lanes", type=int, choices=(6, 7, 8), default=LANES,
+                        help="lane count of the case (default %d)" % LANES)
     parser.add_argument("--crc32", metavar="HEX",
                         help="CRC-32 of DATA payloads given as 60-digit hex words, comma separated")
     parser.add_argument("--crc8", metavar="TAG", help="tag check byte of a 16-bit tag (hex)")
@@ -720,7 +731,7 @@ def main(argv=None):
         name, directory = args.write_case
         if name not in CASES:
             parser.error("unknown case %s" % name)
-        result = write_case(name, directory, args.seed)
+        result = write_case(name, directory, args.seed, args.lanes)
         print("%s: %d TX words, %s" % (name, len(result.tx_words),
                                       " ".join("%s=%d" % item for item in result.counters.items())))
     if not (args.crc8 or args.crc32 or args.write_case):

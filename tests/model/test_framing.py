@@ -3,8 +3,8 @@ import random
 import psl_model as model
 
 
-def random_groups(rng, count):
-    return [model.random_group(rng, rng.getrandbits(16)) for _ in range(count)]
+def random_groups(rng, count, lanes):
+    return [model.random_group(rng, rng.getrandbits(16), lanes) for _ in range(count)]
 
 
 def test_word_layout():
@@ -49,27 +49,27 @@ def test_group_layout():
     assert eight[3] == 0x567C
 
 
-def test_round_trip():
+def test_round_trip(lanes):
     rng = random.Random(11)
-    groups = random_groups(rng, 5)
+    groups = random_groups(rng, 5, lanes)
     units = []
     for group in groups:
-        units.extend(model.pack_group(group))
+        units.extend(model.pack_group(group, lanes))
     words = model.frame_words(units)
-    assert len(words) == 2 + 26
+    assert len(words) == 2 + {6: 26, 8: 34}[lanes]
     assert words[-2] >> 240 == 0xA505
     stream = [model.FILL_WORD] + words[:5] + [model.FILL_WORD] * 3 + words[5:]
     frames, open_frame = model.deframe(stream)
     assert open_frame is None
     assert len(frames) == 1 and frames[0].good
-    assert model.split_groups(frames[0].units) == groups
+    assert model.split_groups(frames[0].units, lanes) == groups
 
 
-def test_failed_frames():
+def test_failed_frames(lanes):
     rng = random.Random(12)
     units = []
-    for group in random_groups(rng, 2):
-        units.extend(model.pack_group(group))
+    for group in random_groups(rng, 2, lanes):
+        units.extend(model.pack_group(group, lanes))
     words = model.frame_words(units)
 
     flipped = list(words)

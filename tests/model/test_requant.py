@@ -4,30 +4,28 @@ import pytest
 
 import psl_model as model
 
-LANES = model.LANES
 
-
-def tx_groups(result):
+def tx_groups(result, lanes):
     frames, _ = model.deframe(result.tx_words)
     assert all(frame.good for frame in frames)
     groups = []
     for frame in frames:
-        groups.extend(model.split_groups(frame.units))
+        groups.extend(model.split_groups(frame.units, lanes))
     return groups
 
 
-def upstream_words(groups):
+def upstream_words(groups, lanes):
     words = []
     for start in range(0, len(groups), 2):
         units = []
         for group in groups[start:start + 2]:
-            units.extend(model.pack_group(group))
+            units.extend(model.pack_group(group, lanes))
         words.extend(model.frame_words(units))
     return words
 
 
-def zero_group(tag):
-    return model.Group(tag, model.crc8_tag(tag) << 8, [0] * LANES, [[(0, 0)] * LANES] * 12)
+def zero_group(tag, lanes):
+    return model.Group(tag, model.crc8_tag(tag) << 8, [0] * lanes, [[(0, 0)] * lanes] * 12)
 
 
 def check_steps(values, mantissas, exponent):
@@ -45,31 +43,31 @@ def check_steps(values, mantissas, exponent):
     return inside
 
 
-def test_clipped_first_subcarrier():
+def test_clipped_first_subcarrier(lanes):
     rng = random.Random(21)
-    config = model.Config(head=False, coef=1, defexp=4)
+    config = model.Config(head=False, coef=1, defexp=4, lanes=lanes)
     limit = 127 * 16
     samples = []
     for tag in (0x1010, 0x1011):
         for row in range(12):
-            lanes = []
-            for lane in range(LANES):
+            values = []
+            for lane in range(lanes):
                 if row == 0:
                     sign = 1 if lane % 2 else -1
-                    lanes.append((sign * limit * 3 // 2, -sign * limit * 3 // 2))
+                    values.append((sign * limit * 3 // 2, -sign * limit * 3 // 2))
                 else:
-                    lanes.append((rng.randrange(-limit + 16, limit - 15),
+                    values.append((rng.randrange(-limit + 16, limit - 15),
                                   rng.randrange(-limit + 16, limit - 15)))
-            samples.append((tag, lanes))
-    rx = upstream_words([zero_group(0x1010), zero_group(0x1011)])
+            samples.append((tag, values))
+    rx = upstream_words([zero_group(0x1010, lanes), zero_group(0x1011, lanes)], lanes)
     result = model.run_chip(config, rx, samples, header_cycles=[100, 112])
     assert result.counters["unmatched"] == 0
 
-    for number, group in enumerate(tx_groups(result)):
-        assert group.exponents == [4] * LANES
+    for number, group in enumerate(tx_groups(result, lanes)):
+        assert group.exponents == [4] * lanes
         assert group.flags & 1 == 0
         block = samples[12 * number:12 * number + 12]
-        for lane in range(LANES):
+        for lane in range(lanes):
             for component in range(2):
                 values = [block[row][1][lane][component] for row in range(12)]
                 mantissas = [group.rows[row][lane][component] for row in range(12)]
@@ -78,36 +76,36 @@ def test_clipped_first_subcarrier():
 
 
 @pytest.mark.parametrize("coef", [1, 2, 3])
-def test_block_doubles_between_symbols(coef):
+def test_block_doubles_between_symbols(coef, lanes):
     rng = random.Random(30 + coef)
-    config = model.Config(head=True, coef=coef, defexp=9, groups=2)
-    exponents = [3 + lane % 4 for lane in range(LANES)]
+    config = model.Config(head=True, coef=coef, defexp=9, groups=2, lanes=lanes)
+    exponents = [3 + lane % 4 for lane in range(lanes)]
     base = []
     for row in range(12):
-        lanes = []
-        for lane in range(LANES):
+        values = []
+        for lane in range(lanes):
             top = 127 << exponents[lane]
             if row == 3:
-                lanes.append((top, -rng.randrange(top)))
+                values.append((top, -rng.randrange(top)))
             else:
-                lanes.append((rng.randrange(-top, top), rng.randrange(-top, top)))
-        base.append(lanes)
+                values.append((rng.randrange(-top, top), rng.randrange(-top, top)))
+        base.append(values)
 
     samples = []
     for symbol in range(3):
         scale = 1 if symbol == 0 else 2
         tag = (symbol << 12) | 10
         samples += [(tag, [(i * scale, q * scale) for i, q in row]) for row in base]
-        samples += [((symbol << 12) | 11, [(5, -5)] * LANES)] * 12
+        samples += [((symbol << 12) | 11, [(5, -5)] * lanes)] * 12
     result = model.run_chip(config, [], samples)
-    groups = tx_groups(result)
+    groups = tx_groups(result, lanes)
     assert [group.tag for group in groups] == [0x000A, 0x000B, 0x100A, 0x100B, 0x200A, 0x200B]
-    assert groups[0].exponents == [9] * LANES
+    assert groups[0].exponents == [9] * lanes
     assert groups[2].exponents == exponents
     assert groups[4].exponents == [exponent + 1 for exponent in exponents]
 
     clipped = 0
-    for lane in range(LANES):
+    for lane in range(lanes):
         for component in range(2):
             values = [2 * base[row][lane][component] for row in range(12)]
             mantissas = [groups[2].rows[row][lane][component] for row in range(12)]
@@ -115,29 +113,29 @@ def test_block_doubles_between_symbols(coef):
     assert clipped > 0
 
 
-def test_two_symbols_every_prediction():
+def test_two_symbols_every_prediction(lanes):
     rng = random.Random(41)
-    config = model.Config(head=False, coef=2, defexp=6)
+    config = model.Config(head=False, coef=2, defexp=6, lanes=lanes)
     choices = [0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12]
     truth = {}
     groups = []
     for symbol in range(2):
         for index in range(model.BLOCK_INDEX_LIMIT):
-            exponents = [choices[(index * 5 + lane * 7 + symbol * 3) % 12] for lane in range(LANES)]
+            exponents = [choices[(index * 5 + lane * 7 + symbol * 3) % 12] for lane in range(lanes)]
             truth[symbol, index] = exponents
-            rows = [[(rng.randrange(-100, 100), rng.randrange(-100, 100)) for _ in range(LANES)]
-                    for _ in range(12)]
+            values = iter(rng.choices(range(-100, 100), k=24 * lanes))
+            rows = [[(next(values), next(values)) for _ in range(lanes)] for _ in range(12)]
             extreme_row = index % 12
-            rows[extreme_row] = [(127, -128) if lane % 2 else (-128, 5) for lane in range(LANES)]
+            rows[extreme_row] = [(127, -128) if lane % 2 else (-128, 5) for lane in range(lanes)]
             tag = (symbol << 12) | index
             groups.append(model.Group(tag, model.crc8_tag(tag) << 8, exponents, rows))
 
-    result = model.run_chip(config, upstream_words(groups), [])
-    out = tx_groups(result)
+    result = model.run_chip(config, upstream_words(groups, lanes), [])
+    out = tx_groups(result, lanes)
     assert len(out) == 2 * model.BLOCK_INDEX_LIMIT
     for index in range(model.BLOCK_INDEX_LIMIT):
-        assert out[index].exponents == [6] * LANES
+        assert out[index].exponents == [6] * lanes
         second = out[model.BLOCK_INDEX_LIMIT + index]
         assert second.tag == (1 << 12) | index
         assert second.exponents == truth[0, index], index
-        assert all(second.exponents[lane] != 6 for lane in range(LANES))
+        assert all(second.exponents[lane] != 6 for lane in range(lanes))
