@@ -5,19 +5,27 @@ Organza-PSL is verified at three levels. A bit-exact reference model
 (``model/psl_model.py``) is written from the interface specification and
 checked by its own tests. Unit testbenches drive one or two modules each,
 and the self-checking top-level testbench (``tb/``) drives the block at its
-ports only. Every figure below is at ``LANES`` = 6.
+ports only.
+
+The same RTL is signed off at two lane counts: ``organza_psl`` at 6 lanes and
+the derivative ``organza_psl_x8`` at 8. The ``PSL_LANES`` define in each
+level's design file selects the count, and sign-off passes it to the
+simulator. The model tests, the top-level testbench, the mutants and the
+coverage run at both counts, and the unit testbenches at 6. Every figure below
+gives its lane count and the run that made it.
 
 Reference model
 ---------------
 
 ``python3 -m pytest -q tests/model`` runs the model tests. They check the
 CRC-32 against a bitwise and a zlib formulation, the CRC-8 tag check over
-all 65,536 tags, the word and group layout (76 units at 6 lanes), invalid
-words and failed frames, the hold boundary at 1,024 samples, matching after
-skipped tags, tag errors, partial blocks, the requantizer's error feedback
-on clipped subcarriers, blocks that double between symbols, and two symbols
-over every block index. ``make -C model cases`` writes the cases in
-``tests/cases`` from the model.
+all 65,536 tags, the word and group layout (76 units at 6 lanes, 100 at 8),
+invalid words and failed frames, the hold boundary at 1,024 samples, matching
+after skipped tags, tag errors, partial blocks, the requantizer's error
+feedback on clipped subcarriers, blocks that double between symbols, and two
+symbols over every block index. Every test that depends on the lane count
+runs at 6 and at 8 lanes. ``make -C model cases`` writes the cases in
+``tests/cases`` from the model, and the 8-lane cases in ``tests/cases/x8``.
 
 Top-level testbench
 -------------------
@@ -32,8 +40,8 @@ CRC, right or inverted). At the end of a run the counters are read by a
 snapshot and compared with what the run caused, and the IRQ_STATUS bits that
 they set are cleared one at a time. Port rules are checked in
 every cycle, for example ``cmb_ready`` low in core reset and ``tx_data``
-zero in link reset. Bits [255:192] of ``cmb_sum`` (lanes 6 and 7) carry a
-pattern, so a read of them would show in the sums.
+zero in link reset. At 6 lanes, bits [255:192] of ``cmb_sum`` (lanes 6 and 7)
+carry a pattern, so a read of them would show in the sums.
 
 Sign-off runs the twelve runs below in Verilator. Together they take a few
 seconds of simulation.
@@ -56,9 +64,10 @@ Run                          What it checks
                              between frames, frames of 1 to 15 groups with
                              and without FILL words inside, each TX frame
                              checked to end where its RX frame ended, a
-                             frame of 40 groups that runs 12 groups ahead of
-                             the core and keeps the RX FIFO within a word of
-                             full without losing a word, and an RX FIFO
+                             frame of 70 groups that runs about 61 words
+                             ahead of the core (12 groups at 6 lanes, 9 at
+                             8) and holds the RX FIFO at 61 or 62 of its 64
+                             words without losing a word, and an RX FIFO
                              overflow from a long burst frame.
 ``lagsweep``                 Upstream lag swept from 1,000 to 1,040 cycles in
                              steps of 4. Every group is added below the hold
@@ -90,8 +99,9 @@ Run                          What it checks
 ``history``                  Two symbols over 3,300 block indices with 0 to 3
                              idle cycles between groups, clipped first
                              subcarriers and doubled blocks. All 39,600
-                             exponents are checked, and upstream exponent
-                             slots of absent lanes must leave as zero.
+                             exponents (52,800 at 8 lanes) are checked, and
+                             upstream exponent slots of absent lanes must
+                             leave as zero.
 ``minreset`` (seeds 1 to 3)  Resets of the minimum length of 64 ns, alone and
                              together, swept over the cycles of a header word
                              and of a commit, from random start states. A
@@ -101,8 +111,24 @@ Run                          What it checks
                              start states.
 ============================ =================================================
 
-At 6 lanes the ``workload`` run prints 6.6355 G sums/s and a worst latency
-of 28.160 ns.
+The ``workload`` run prints the throughput and the worst latency:
+
+===== ================ =============
+Lanes Throughput       Worst latency
+===== ================ =============
+6     6.6355 G sums/s  28.160 ns
+8     8.8474 G sums/s  28.160 ns
+===== ================ =============
+
+The rows come from the sign-off's bench check, run from the project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/organza_psl.toml -j 6 --out build/h_bench/six_bench --only design,bench
+   signoff run signoff/organza_psl_x8.toml -j 6 --out build/h_bench/x8_bench --only design,bench
+
+The twelve runs take about 3.7 s of simulator time together at either lane
+count.
 
 Unit tests
 ----------
@@ -137,9 +163,50 @@ Test                   What it checks
 Mutants
 -------
 
-Sign-off draws mutants over the RTL and runs the benches on each. The three
-mutants below, from the default draw and from the draw with seed 2, cannot
-change any port in any run, so no test can catch them.
+Sign-off draws 30 mutants over the RTL and 20 over its control logic, runs
+the twelve testbench runs on each and counts a mutant as caught when a run
+fails. The bars are 26 of 30 and 14 of 20 caught, and 90 % of the lines and
+branches covered. Both draws run at both lane counts:
+
+===== ======= ========== ========== ========= =========
+Lanes Draw    Mutants    Control    Lines     Branches
+===== ======= ========== ========== ========= =========
+6     default 29 of 30   19 of 20   99.64 %   98.76 %
+6     seed 2  30 of 30   19 of 20   99.64 %   98.76 %
+8     default 28 of 30   19 of 20   99.64 %   98.97 %
+8     seed 2  30 of 30   19 of 20   99.64 %   98.97 %
+===== ======= ========== ========== ========= =========
+
+The rows come from these runs, in the same order:
+
+.. code-block:: sh
+
+   signoff run signoff/organza_psl.toml -j 6 --out build/h_bench/six --only bench,mutants,coverage
+   signoff run signoff/organza_psl.toml -j 6 --seed 2 --out build/h_bench/six_seed2 --only bench,mutants,coverage
+   signoff run signoff/organza_psl_x8.toml -j 6 --out build/h_bench/x8 --only mutants,coverage
+   signoff run signoff/organza_psl_x8.toml -j 6 --seed 2 --out build/h_bench/x8_seed2 --only mutants,coverage
+
+Both lane counts miss the same points: the frame-end branch of the packer
+that the slot pick below is about, the clip of a stored exponent above 12
+(the history only stores true exponents, which are 12 at most), a ``DEFEXP``
+above 12, a saturated counter and the tag FIFO's step down from slot 0. At 6
+lanes one arm of the packer's previous-slot function is missed as well.
+
+The 8-lane draw with seed 2 first left one more survivor,
+``rtl/psl_sync.sv:13: u_link_rx.u_fifo.u_read_sync.stage1[1] stuck at 0``,
+which is bit 1 of the RX FIFO's read pointer as the link side sees it. With
+the bit at 0 the full flag rises one or three words early, or not at all,
+depending on the low bits of the pointer. The ``link`` run had a frame
+of 40 groups 12 groups ahead of the core. At 6 lanes it held the FIFO at 62
+words, but at 8 lanes the link is only a little faster than the core, so the
+level rose by about 3 words every 20 ns and the frame ended at 57 words. The
+frame is now 70 groups long and 9 groups ahead at 8 lanes, which holds the
+FIFO at 61 words for close to 30 groups. With the mutant the frame is cut
+after 44 of its 70 groups, and the ``link`` run fails.
+
+The mutants below cannot change any port in any run, so no test can catch
+them. The first three survive at both lane counts and the last one at 8
+lanes only.
 
 Test-mode bypass of the core reset synchronizer
   Sign-off names it
@@ -161,12 +228,15 @@ Slot pick at a frame end in the packer
   is due at once. The mutant always takes the second path. A slot is sent in
   the cycle after it fills unless an EOF is due or an SOF stands before it,
   and both happen only in the first words of a frame. A beat carries at most
-  10 units, so slots fill at least two cycles apart and the read side keeps
-  up. Because a frame holds whole groups, it ends on a word boundary only
-  after a multiple of 15 groups (76 units each), long after its first words.
-  The frame's end marker comes at the earliest in the cycle after its last
-  beat, when the last slot is already being sent, so both paths queue the EOF
-  the same way.
+  10 units (12 at 8 lanes), fewer than a slot, so it fills at most one slot
+  and the read side keeps up once those first words are out. Because a frame
+  holds whole groups, it ends on a word boundary only after a multiple of 15
+  groups of 76 units at 6 lanes, or of 3 groups of 100 units (20 words) at 8
+  lanes, long after its first words. The frame's end marker comes at the
+  earliest in the cycle after its last beat, when the last slot is already
+  being sent, so both paths queue the EOF the same way. At 8 lanes the head
+  chip's frames of 3 groups in the ``head`` run end on a word boundary, and
+  coverage shows the branch is never taken there either.
 
 End-of-frame check in the deframer
   Sign-off names it
@@ -180,12 +250,30 @@ End-of-frame check in the deframer
   boundary in the first cycle it is offered, because the units it then holds
   are exactly the rest of the group, unless ``up_hold`` is high or an earlier
   end is still pending. ``up_hold`` lasts at most three cycles after a group
-  header. The unpacker holds at most 30 units, so the end of a frame is
-  offered no earlier than row 7 of its last group, after that stall, and the
-  earlier end has cleared at row 0 of the frame's first group. Only an empty
-  frame can wait, and its CRC register already holds the initial value that
-  the next SOF writes again. Every other end (a cut, a flush, or a frame that
-  ends inside a group) is failed whatever the compare gives.
+  header. The unpacker holds at most 30 units at 6 lanes and 34 at 8, so the
+  end of a frame is offered no earlier than row 7 of its last group, after
+  that stall, and the earlier end has cleared at row 0 of the frame's first
+  group. Only an empty frame can wait, and its CRC register already holds the
+  initial value that the next SOF writes again. Every other end (a cut, a
+  flush, or a frame that ends inside a group) is failed whatever the compare
+  gives.
+
+First-beat placement in the packer at 8 lanes
+  Sign-off names it
+  ``rtl/psl_packer.sv:259: bit 0 of a constant inverted in 'place_base == 6'((s - i + SLOTS) % SLOTS)', in the logic of u_link_tx.u_packer.ring_next (Yosys's $eq, pin B, bit 0 of 5)``.
+  In the mutated netlist it is the compare that writes unit 9 of a beat into
+  ring unit 38, so it asks for a beat that starts at ring unit 28 instead of
+  ring unit 29. Only a group's first beat has a unit 9, because it carries the
+  four header units and row 0 (12 units) and every other beat carries one row
+  of 8 units. With the mutant, a first beat at ring unit 29 leaves unit 38
+  unwritten, and one at ring unit 28 still writes it correctly, since the
+  compare for unit 10 comes later and takes precedence. A frame starts at a
+  slot boundary, a multiple of 15 units, and holds whole groups of 100 units,
+  so every first beat starts at a multiple of 5 units in the 45-unit ring. The
+  ring sends a word in every cycle, and a group takes at least 12 cycles and
+  needs at most nine words (seven DATA words, an SOF and an EOF), so no beat
+  is ever dropped and no frame leaves this pattern. The same holds for every
+  compare of units 8 to 11 against a ring unit that is not a multiple of 5.
 
 The mutant on ``place_base == 6`` in the packer, once set aside because a
 group header never started at ring unit 6 with 100-unit groups, is reached at
