@@ -240,10 +240,11 @@ module occ_sdf_tb;
     offsets[1] = 4.0;
     offsets[2] = 6.0;
     offsets[3] = 8.0;
-    // A tester that moves scan_en 1 ns before a rise of scan_clk, which the
-    // protocol does not allow.
+    // A tester that moves scan_en 0.1 ns before a rise of scan_clk, which
+    // the protocol does not allow. Every layout's scan_en tree is slower than
+    // that, so the change misses the rise.
     if ($test$plusargs("late_scan_en")) begin
-      offsets[3] = 9.0;
+      offsets[3] = 9.9;
     end
 
     // functional mode, with the scan inputs moving
