@@ -68,7 +68,7 @@ for corner in ss ff; do
 done
 
 # Negative cases at SS: a controller that counts one pulse, and a tester
-# that moves scan_en 1 ns before a rise of scan_clk. Each must fail, and for
+# that moves scan_en 0.1 ns before a rise of scan_clk. Each must fail, and for
 # its own reason.
 simulate "$out/count_fault" ss "$out/ss_count_fault.log"
 if annotated "$out/ss_count_fault.log" && grep -q "^BENCH FAIL" "$out/ss_count_fault.log" \
