@@ -34,12 +34,17 @@ check unit_occ tests/occ/run.sh
 check xprop tests/xprop/run.sh
 
 # sign-off checks on the sources: lock, design, bench, mutants and coverage
+# of the 6-lane block, lock, design and bench of the 8-lane derivative
 check signoff_function signoff run signoff/organza_psl.toml -j 8 --out build/ci/signoff_function \
   --only lock,design,bench,mutants,coverage
+check signoff_x8_function signoff run signoff/organza_psl_x8.toml -j 8 --out build/ci/signoff_x8_function \
+  --only lock,design,bench
 
 # the flow through global placement, its equivalence check and the early sign-off
 check flow make ci-flow
 check equivalence make equivalence
+check equivalence_placed make equivalence-placed
+check equivalence_placed_negative make equivalence-placed-negative
 check signoff_early signoff run signoff/organza_psl.toml -j 8 --early build/flow/4_global_place.def
 check floorplan make check-floorplan
 check floorplan_negative make check-floorplan-negative
