@@ -49,6 +49,10 @@ check signoff_early signoff run signoff/organza_psl.toml -j 8 --early build/flow
 check floorplan make check-floorplan
 check floorplan_negative make check-floorplan-negative
 
+# the derivative through placement, its floorplan check and its early sign-off
+check x8_flow make ci-flow LEVEL=organza_psl_x8
+check x8_signoff_early signoff run signoff/organza_psl_x8.toml -j 8 --early build/organza_psl_x8/flow/4_global_place.def
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
