@@ -3,11 +3,14 @@ Organza-PSL design plan
 
 Organza-PSL is the partial-sum link engine of one chip in a chain of four.
 Each chip adds its 16 antennas' per-user sums to the compressed stream that
-arrives from the chip upstream and passes the result on. The block is flat:
-one level, ``organza_psl``, signed off on ASAP7 at a core clock of
-1105.92 MHz. It is built with ``LANES`` = 6, six lanes of complex sums, and
-holds 20 SRAM macros (see Size). What is seen at the ports is specified in
-the interface specification, and this plan covers how the block is built.
+arrives from the chip upstream and passes the result on. The block is flat
+and signed off on ASAP7 at a core clock of 1105.92 MHz. The same RTL is
+built at two levels. ``organza_psl`` has ``LANES`` = 6, six lanes of
+complex sums, and holds 20 SRAM macros (see Size). The derivative
+``organza_psl_x8`` has ``LANES`` = 8 and 24 macros (see Derivative:
+organza_psl_x8). The top module is ``organza_psl`` at both levels. What is
+seen at the ports is specified in the interface specification, and this
+plan covers how the block is built.
 
 Data flow
 ---------
@@ -25,8 +28,8 @@ Link receiver  ``psl_link_rx``   port registers, FILL drop, RX FIFO, deframer
 Alignment      ``psl_align``     combiner input, pairing, two banks, tag FIFO,
                                  matching, head-chip source
 Decompressor   ``psl_decomp``    mantissa times 2^exponent, 20 bits
-Adders         ``psl_adder``     12 saturating 20-bit adds, I and Q of
-                                 each lane
+Adders         ``psl_adder``     saturating 20-bit adds, I and Q of
+                                 each lane (12 at 6 lanes, 16 at 8)
 Requantizer    ``psl_requant``   prediction, error feedback, true exponent,
                                  history update, one lane per submodule
 Transmitter    ``psl_link_tx``   packer with CRC-32, TX FIFO, FILL insertion,
@@ -46,12 +49,13 @@ unpacker after a younger match.
 Combining
 ~~~~~~~~~
 
-Two local samples of one block form a 384-bit pair word. Each sample
-contributes its six lanes (``cmb_sum[191:0]``), and bits [255:192] of
-``cmb_sum`` are not read. Pair ``k`` goes to bank ``k mod 2`` at row
-``(k / 2) mod 256``, so the two banks of three 256x128 macros hold 1,024
-samples. Bank A writes on even cycles and reads on odd ones, bank B the
-reverse. Because the combiner delivers one sample a cycle, each bank sees a
+Two local samples of one block form a pair word of 64 bits a lane, 384 bits
+at 6 lanes and 512 at 8. Each sample contributes its lanes. At 6 lanes that
+is ``cmb_sum[191:0]``, and bits [255:192] of ``cmb_sum`` are not read. At 8
+lanes all 256 bits are read. Pair ``k`` goes to bank ``k mod 2`` at row
+``(k / 2) mod 256``, so the two banks hold 1,024 samples at either lane
+count, with three 256x128 macros each at 6 lanes and four at 8. Bank A
+writes on even cycles and reads on odd ones, bank B the reverse. Because the combiner delivers one sample a cycle, each bank sees a
 write every fourth cycle at most and never needs a write and a read
 together.
 
@@ -195,24 +199,35 @@ Size
 The specification estimated about 40,000 cells and 8,500 flip-flops at
 synthesis and about 50,000 placed instances at 8 lanes, with 24 macros. It
 lets ``LANES`` take any value from 6 to 8, and the lane count nearest that
-size is chosen. Placed instances are every instance of the routed database
-except fill and decap cells, so taps, end caps, port, clock and repair
-buffers all count.
+size is chosen, which gave 6. Placed instances are every instance of the
+routed database except fill and decap cells, so taps, end caps, port, clock
+and repair buffers all count.
 
-===================== ============ ============== =======================
-Count                 LANES = 8    LANES = 6      Specification (8 lanes)
-===================== ============ ============== =======================
-Cells at synthesis    62,159       55,175         about 40,000
-Registers             12,740       11,229         about 8,500
-Placed instances      81,181       70,435         about 50,000
-SRAM macros           24           20             24
-===================== ============ ============== =======================
+Both levels are built from the frozen RTL, and each level's planned size is
+taken from its measured count:
 
-The 8-lane synthesis figures are from the first placement run and its
-placed count from the third whole sign-off. The 6-lane figures are from the
-synthesis of the frozen RTL and from the routed layout of the closing
-sign-off run (``runs/signoff_six_lanes.rst``): 68,942 instances after the
-clock trees and 1,493 hold and repair buffers after that.
+===================== ============ ============ =======================
+Count                 LANES = 6    LANES = 8    Specification (8 lanes)
+===================== ============ ============ =======================
+Cells at synthesis    55,175       62,396       about 40,000
+Registers             11,229       12,740       about 8,500
+After the clock trees 68,942       78,812
+Placed instances      70,435       81,133       about 50,000
+Planned size          70,400       81,200
+SRAM macros           20           24           24
+===================== ============ ============ =======================
+
+The 6-lane figures are from the synthesis of the frozen RTL and from the
+routed layout of the closing sign-off run (``runs/signoff_six_lanes.rst``),
+where 1,493 hold and repair buffers were added after the clock trees. The
+8-lane figures are from the derivative's layout run of 23 December 2026
+(``runs/eight_lanes.rst``). It had 81,110 instances after routing, 3,930 of
+them hold buffers, and the ECO round added 23 cells. Its whole sign-off
+(``runs/signoff_eight_lanes.rst``) counts 62,372 cells in the synthesized
+netlist, 62,245 of them logic cells, and 81,133 placed instances. An
+earlier 8-lane row (62,159 cells and 81,181 placed instances, from the first
+placement run and the third whole sign-off) was made before the RTL freeze
+and is superseded.
 
 The excess over the estimate comes from what the block has to do. The tag
 FIFO holds 88 entries, and a group header is compared with all of them.
@@ -221,21 +236,40 @@ link words into rows and back. Each requantizer lane keeps its history row
 and a one-entry write buffer in flip-flops. On top of that, every scan flop
 of the kit has only a QN output, so each flop is followed by an inverter.
 Neither lane count comes near 50,000 placed instances, and 6 lanes come
-nearer, so ``LANES`` is 6.
+nearer, so ``LANES`` is 6 in ``organza_psl``. The derivative takes 8 lanes
+for the specification's throughput.
+
+The planned size of each level is therefore corrected to its measured
+count. No function is cut or added to move the count. The targets script
+(``scripts/targets.py``, ``make targets``) holds the placed instances of
+each level within 5% of its planned size, counted on the routed database
+without fill and decap. The measured counts are those of each level's whole
+sign-off:
+
+================== ======== ======== ====================
+Level              Planned  Measured Accepted
+================== ======== ======== ====================
+``organza_psl``    70,400   70,435   66,880 to 73,920
+``organza_psl_x8`` 81,200   81,133   77,140 to 85,260
+================== ======== ======== ====================
 
 Throughput follows the lane count. The block adds one complex sum per lane
-per core cycle, 6 x 1105.92 MHz = 6.6355 G sums/s. A group is now 4 header
-units and 72 row units (76 units). The link format, the latency limit, the
-clocks, the port budgets and the FIFOs do not depend on ``LANES``.
+per core cycle, 6 x 1105.92 MHz = 6.6355 G sums/s at 6 lanes and
+8.8474 G sums/s at 8. A group is 4 header units and 12 row units a lane,
+76 units at 6 lanes and 100 at 8. Because the group layout follows
+``LANES``, every chip of one chain must have the same lane count. The link
+words and framing, the latency limit, the clocks, the port budgets and the
+FIFOs do not depend on ``LANES``.
 
 Floorplan
 ---------
 
-The outline is sized from the synthesized 6-lane netlist. The floorplan run
-counts 7,789.6 um2 of logic cells and 14,513.0 um2 of macros (six 256x128
-at 16.72 x 84 um, six 256x64 at 16.72 x 42 um and eight 64x64 at 8.36 x
-28 um). At 52% utilization and 1.6:1 that asks for a core of 606 rows of
-0.27 um. We use 604 rows instead, so that the core's top edge, and every
+The outline of the 6-lane block is sized from its synthesized netlist, and
+the derivative's is sized the same way (see Derivative: organza_psl_x8).
+For 6 lanes the floorplan run counts 7,789.6 um2 of logic cells and
+14,513.0 um2 of macros (six 256x128 at 16.72 x 84 um, six 256x64 at
+16.72 x 42 um and eight 64x64 at 8.36 x 28 um). At 52% utilization and
+1.6:1 that asks for a core of 606 rows of 0.27 um. We use 604 rows instead, so that the core's top edge, and every
 macro flush with it, sits on an M4 track of the macros' pins (1.08 + 604 x
 0.27 = 164.16 um, a whole number of 48 nm tracks). That gives a core of
 260.93 x 163.08 um (42,552 um2, 52.4%) and, with a margin of 1.08 um, a die
@@ -307,8 +341,9 @@ Clock trees
 ============ ============================== ======================================
 Tree         Root                           Sinks
 ============ ============================== ======================================
-core_clk     output of the core controller  every core register and the 20 core-
-             (moved beside its north pin)   side macro clock pins
+core_clk     output of the core controller  every core register and the core-
+             (moved beside its north pin)   side macro clock pins (20, or 24 at
+                                            8 lanes)
 link_clk     output of the link controller  link registers in the south strip and
              (moved beside the south pin)   the FIFO macros' link-side pins
 TX branch    the same output, own buffer    the 256 TX port registers only
@@ -324,3 +359,118 @@ tens of picoseconds. The controllers' own flops run on the clock ahead of
 the controller and sit behind a buffer beside the pin. Insertion delay
 (controller included) and skew are measured from the routed database by
 ``scripts/clock_report.tcl`` and recorded in the run records.
+
+Derivative: organza_psl_x8
+--------------------------
+
+The derivative is the frozen RTL with ``LANES`` = 8, selected by the define
+``PSL_LANES=8`` in its own design file, while the RTL's default stays 6. It
+has the clocks, modes, ports, budgets, test structure and clock controllers
+of the 6-lane block, and its ID register reads 0x50530108 instead of
+0x50530106. It has its own sign-off configuration and builds in
+``build/organza_psl_x8`` with ``make LEVEL=organza_psl_x8``, and
+``make signoff`` signs off both levels in turn.
+
+============================ ======================= =======================
+Item                         LANES = 6               LANES = 8
+============================ ======================= =======================
+Alignment banks (256x128)    6, two banks of three   8, two banks of four
+Exponent history (256x64)    6, one a lane           8, one a lane
+FIFOs (64x64)                8, four a direction     8, four a direction
+SRAM macros                  20                      24
+Pair word                    384 bits                512 bits
+Group                        4 + 72 = 76 units       4 + 96 = 100 units
+Two groups per frame         13 words in 16.95 link  16 words in 16.95 link
+                             cycles (77%)            cycles (94%)
+Throughput                   6.6355 G sums/s         8.8474 G sums/s
+============================ ======================= =======================
+
+The throughput at 8 lanes is 8 x 1105.92 MHz = 8.8474 G sums/s. The group
+layout, and with it the link format, depends on ``LANES``, so every chip of
+one chain must have the same lane count. Software can check it in the low
+byte of the ID register (0x06 or 0x08).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the 6-lane block, 1.6:1 at 52% of the 8-lane
+netlist of the frozen RTL, macros counted. The floorplan run counts
+8,852.2 um2 of cells and 18,726.4 um2 of macros (eight 256x128, eight 256x64
+and eight 64x64), which asks for 674 rows. Only every eighth row count puts
+the core's top edge on an M4 track, and the nearest one is 676 (1.08 + 676 x
+0.27 = 183.6 um, 3,825 tracks of 48 nm). That gives a core of 292.03 x
+182.52 um (53,301.7 um2, 51.7%) and a die of 294.19 x 184.68 um
+(54,331 um2), inside the die-area goal of 53,500 to 55,350 um2. By the same
+rule 668 rows would give a die of 53,065 um2 and 684 rows one of
+55,613 um2, so the goal holds the 676-row core only. The figures are from
+the derivative's layout run (``runs/eight_lanes.rst``).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts are those of the 6-lane block. They find the macros
+and port registers by query, so the larger set is placed without a change.
+
+::
+
+              north: AHB-Lite, irq, hclk, hresetn, core_clk, core_rst_n
+        +-----------+-----------+-----------+-----------+---------+-----------+
+        |           |           |           |           |         | H0     H1 |
+        | A0     B0 | A1     B1 | A2     B2 | A3     B3 |         +-----------+
+        |           |           |           |           |         | H2     H3 |
+        |           |           |           |           |         +-----------+
+        |           |           |           |           |         | H4     H5 |
+        +-----------+-----------+-----------+-----------+         +-----------+
+   west |                                                         | H6     H7 | east
+   cmb_*|  combiner input     core logic          requantizer     |           | test
+        |      [ RX FIFO ]              [ TX FIFO ]               +-----------+
+        |  RX port registers    link OCC    TX port registers                 |
+        +---------------------------------------------------------------------+
+             south: rx_data[255:0]    link_clk    tx_data[255:0]
+
+``A`` and ``B`` are bank A's and bank B's slices of the same 128 bits, and
+``H0`` to ``H7`` are the history macros of lanes 0 to 7.
+
+The four alignment pairs stand in one row along the north edge, beside the
+AHB-Lite pins, and take 4 x (2 x 16.72 + 14.04) = 189.9 um of the
+292.03 um width. The eight history macros form four face-to-face pairs
+stacked down the east edge. The column is 47.48 um wide and 4 x 42 + 3 x
+1.92 = 173.76 um high, which leaves 8.76 um of the 182.52 um core height
+below it and 54.6 um of the north edge between the row and the column. Each
+FIFO's four register files stand just north of the port registers of its
+bus on the south edge, as at 6 lanes.
+
+The 512 link pins use the south edge from 6 um east of the west core edge
+to 6 um short of the history column, about 232.5 um. The RX and TX pins get
+about 113 um each, nine M5 tracks a pin. The combiner's 274 pins have
+94.5 um of the west edge below the alignment row, which leaves five M6
+tracks a pin. Five tracks is also the most that the floorplan script
+allows, so every pin of the derivative stands 5 tracks apart, against 4 at
+6 lanes.
+
+Grid and power
+~~~~~~~~~~~~~~
+
+The power grid is that of the 1.0 design: rails on M1 and M2, M5 and M6
+stripes every 5.4 um, M7 strap pairs every 10.8 um, 2 um M8 and M9 straps
+every 6 um, and the macros' own grids. It is fed by the chip's bumps over
+the block at the pitch given in the Organza-PSL integration notes, Power
+grid and IR drop.
+
+The specification's power estimates for the macros rise from 33 mW to
+40 mW:
+
+============================== ============= =========== ===========
+Macro                          Per macro     LANES = 6   LANES = 8
+============================== ============= =========== ===========
+256x128 SRAM (alignment)       3 mW          18 mW       24 mW
+256x64 SRAM (history)          0.5 mW        3 mW        4 mW
+64x64 register file (FIFOs)    1.5 mW        12 mW       12 mW
+Total                                        33 mW       40 mW
+============================== ============= =========== ===========
+
+The IR analysis adds these estimates to each macro's Liberty power at the
+workload's activity. The derivative's whole sign-off
+(``runs/signoff_eight_lanes.rst``) measured 172.8 mW at the workload,
+132.1 mW of it in the macros, and a static drop of 1.69% on the worse rail.
+At 6 lanes the closing sign-off run measured 146.2 mW and 1.24%.
