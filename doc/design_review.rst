@@ -2,10 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second time later. Each reviewer worked concrete cases through the plan
-and recomputed its budgets. The table keeps every fault that was shown with a
+a second time later, and once more for the 8-lane derivative
+``organza_psl_x8``. Each reviewer worked concrete cases through the plan and
+recomputed its budgets. The table keeps every fault that was shown with a
 failing case, the fix that went into the plan, and the test or run that covers
-it. Bench runs are named by their ``+test=`` argument.
+it. Bench runs are named by their ``+test=`` argument. Where a row says
+"also at 8 lanes", the same bench run passes in the derivative's whole
+sign-off (``runs/signoff_eight_lanes.rst``, bench 18 of 18 items) and in
+CI's check of the derivative's lock, design and bench.
 
 First review
 ------------
@@ -29,8 +33,8 @@ First review
        drops the older blocks and counts them. No match passes the group
        with zero local sums and leaves the buffer alone.
      - Bench run ``align``: skips of 2 and 30 tags, upstream late by 1,100
-       cycles then back to 240, local stream 500 cycles early. Alignment
-       protocol model.
+       cycles then back to 240, local stream 500 cycles early, also at 8
+       lanes. Alignment protocol model.
    * - 2
      - After one lost upstream group, the next header matches a younger
        block whose first pair word was not read ahead. Rows 0 and 1 are
@@ -39,7 +43,7 @@ First review
      - On a younger match the unpacker is held for two cycles while the
        first pair word is read.
      - Bench run ``align``: one dropped upstream group with its header on an
-       even and on an odd cycle, rows 0 and 1 checked.
+       even and on an odd cycle, rows 0 and 1 checked, also at 8 lanes.
    * - 3
      - A clipped subcarrier stores its whole clipping error (968 at exponent
        4) and feeds it into the next subcarrier, so a run of large values
@@ -48,8 +52,8 @@ First review
      - Only the part of the value below the quantization step is kept as
        error.
      - Model tests; bench run ``history``: clipped first subcarriers and
-       blocks that double between symbols; the requantizer unit test checks
-       every error within one step.
+       blocks that double between symbols, also at 8 lanes; the requantizer
+       unit test checks every error within one step.
    * - 4
      - Two blocks share a history row. The second block reads the row before
        the first block's write-back, then writes back the stale nibble, so
@@ -59,7 +63,9 @@ First review
        the buffer's data, and writes are built from it.
      - Model tests; bench run ``history``: two symbols over every block
        index, all 39,600 exponents of 3,300 groups of six lanes checked,
-       those of the second symbol predicted from the first. History
+       those of the second symbol predicted from the first. Also at 8
+       lanes, with 52,800 exponents checked, eight a group (bench check
+       ``signoff run signoff/organza_psl_x8.toml --only bench``). History
        protocol model.
    * - 5
      - The next group's history read falls on the cycle of the previous
@@ -68,8 +74,8 @@ First review
      - serious
      - The read always wins the port. The write waits in the write buffer
        for the next free cycle.
-     - Bench run ``history`` with 0 to 3 idle cycles between groups; an
-       assertion in the requantizer that no write-back is lost.
+     - Bench run ``history`` with 0 to 3 idle cycles between groups, also at
+       8 lanes; an assertion in the requantizer that no write-back is lost.
    * - 6
      - Evicting whole blocks cuts the hold below 1,024 cycles, and counting
        86 full blocks lets a new block overwrite one that is still listed.
@@ -78,7 +84,7 @@ First review
        oldest unread pair drops the oldest block. The tag FIFO has 88
        entries.
      - Bench run ``lagsweep``: upstream lag swept from 1,000 to 1,040
-       cycles.
+       cycles, also at 8 lanes.
    * - 7
      - A 256-cycle history initialization after a core reset reads nothing
        while up to 108 DATA words reach a 64-word FIFO that has no full
@@ -88,7 +94,7 @@ First review
        FIFO's write side checks for full, drops to the next SOF and counts.
      - Bench run ``coreload``: core reset alone in the workload; an
        assertion that no word is written into a full FIFO, and a bench check
-       that no tag repeats at TX.
+       that no tag repeats at TX, also at 8 lanes.
    * - 8
      - A commit by toggle depends on the parity of the commit count, so a
        core reset alone loses the configuration and an hclk reset alone can
@@ -115,31 +121,39 @@ First review
        less on a short branch, close to their pins.
      - The sign-off's slack of ``tx_data`` in every mode and corner, and the
        clock report of the routed 6-lane layout (TX port registers at
-       162.7 ps), both in the closing sign-off run.
+       162.7 ps), both in the closing sign-off run. At 8 lanes the TX port
+       registers are at 173.3 ps in the clock report of the derivative's
+       routed layout (``runs/eight_lanes.rst``), and the slack of
+       ``tx_data`` in every mode and corner is in its whole sign-off.
    * - 11
      - Two stacked rows of alignment macros need 172 um of core height, more
        than the outline gives.
      - serious
-     - One north row of three alignment pairs, history pairs on the east
-       edge.
+     - One north row of three alignment pairs (four at 8 lanes), history
+       pairs on the east edge.
      - The 6-lane floorplan run (three pairs in 142.4 um of the north
        edge, history column 129.8 um of 163.1 um); the floorplan check in CI.
+       The derivative's floorplan run (four pairs in 189.9 um of the north
+       edge, history column 173.76 um of 182.52 um, in
+       ``runs/eight_lanes.rst``).
    * - 12
      - One group per frame needs 9 words in 8.48 link cycles at 8 lanes and
        overflows the TX FIFO. At 6 lanes it needs 8 words, 94% of the link.
      - moderate
      - Two or more groups per frame, 13 words in 16.95 link cycles at 6
-       lanes. A write of 0 or 1 to ``GROUPS`` stores 2.
+       lanes and 16 words (94%) at 8. A write of 0 or 1 to ``GROUPS``
+       stores 2.
      - Bench run ``head``: frames of 2 and 3 groups at full rate, and writes
-       of 0 and 1 that read back 2. The link unit test reports the TX FIFO's
-       fullest level (5 of 64).
+       of 0 and 1 that read back 2, also at 8 lanes. The link unit test
+       reports the TX FIFO's fullest level (5 of 64) at 6 lanes.
    * - 13
      - A Gray pointer bounded at the destination period can have its bits
        arrive far enough apart that the reader sees a pointer two ahead.
      - moderate
      - Every crossing is bounded at 904 ps or less.
      - The crossing constraints and the sign-off timing of the pointer paths
-       in every mode, in the closing sign-off run.
+       in every mode, in the closing sign-off run and in the derivative's
+       whole sign-off.
    * - 14
      - Growth from the synthesized netlist to the placed instance count was
        not stated.
@@ -147,7 +161,9 @@ First review
      - Placed instances count everything except fill and decap. ``LANES`` is
        set from the synthesized count plus that growth, which gives 6.
      - Cell counts of the 6-lane layout after the clock trees (68,942) and
-       after routing (70,435), in the run records.
+       after routing (70,435), in the run records. At 8 lanes 78,812 after
+       the clock trees and 81,133 after routing and the ECO round
+       (``runs/eight_lanes.rst``).
 
 Second review
 -------------
@@ -204,3 +220,56 @@ Second review
      - The header carries a CRC-8 of the tag. A failing tag is treated as no
        match and leaves the buffer alone.
      - Bench run ``align``: groups whose tag check fails.
+
+Review of the derivative
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The derivative's die-area goal rested on a netlist from before the RTL
+       freeze, and its range of 53,500 to 55,350 um2 holds one row count
+       only. Row counts that put the core's top edge on an M4 track are 8
+       apart, and only the 676-row core gives a die inside the range. A
+       frozen netlist with just under 8,623 um2 of cells would ask for 671
+       rows, get 668 and give a die of 53,065 um2.
+     - moderate
+     - The frozen RTL at ``LANES`` = 8 was synthesized and floorplanned:
+       62,396 cells with 8,852 um2 of cell area give a core of 292.03 x
+       182.52 um and a die of 294.19 x 184.68 um (54,331 um2), inside the
+       range. Cell areas from 8,623 to 9,278 um2 give 676 rows, so a change
+       to synthesis that shrinks the cell area by 2.6% or grows it by 4.8%
+       moves the die out of the range.
+     - The derivative's floorplan run (``runs/eight_lanes.rst``) and the
+       ``die_area_um2`` goal of its whole sign-off (54,331 um2,
+       ``runs/signoff_eight_lanes.rst``).
+   * - 21
+     - The placed size is held to the measured count, 81,181 instances at
+       8 lanes against the specification's estimate of about 50,000.
+     - not accepted
+     - None. The specification gives its counts as estimates. The plan
+       corrects each level's planned size to its measured count, with the
+       causes in its Size section, and no function is cut or added to move
+       the count. This is a corrected planned size, not a relaxed limit.
+       The estimate and the measured count stand side by side in the
+       project's README.
+     - The targets script against the planned size (81,133 placed,
+       planned 81,200, within 5%) in the derivative's whole sign-off; the
+       design plan, Size.
+   * - 22
+     - Figures of the derivative's plan were wrong. The history column is
+       173.8 um high (four 42 um macros and three 1.92 um gaps in a
+       182.52 um core), not 168 um, which left out the gaps. The usable
+       south edge is about 236 um, not 294, and the link pins take 232.5 um
+       of it between the west margin and the history column's clearance.
+       The specification's macro power at 6 lanes is 33 mW, not 30.
+     - minor
+     - Corrected in the plan.
+     - The derivative's floorplan record (``runs/eight_lanes.rst``).
