@@ -1,16 +1,46 @@
 Organza-PSL integration notes
 =============================
 
-Organza-PSL goes into the chip as one flat hard block, ``organza_psl``, built on
-ASAP7 for a core clock of 1105.92 MHz. It is built with ``LANES`` = 6 and
-adds one complex sum per lane per core cycle (6.6355 G sums/s). It contains
-20 SRAM macros and 70,435 placed instances (the routed layout of the
-closing sign-off run). The outline is a 1.6:1 rectangle with the long edge to
-the south. The floorplan run of the 6-lane netlist gives a die of 263.09 x
-165.24 um (43,473 um2) around a core of 260.93 x 163.08 um, and this outline
-is frozen with the RTL. The behaviour at the ports and registers is in the
-Organza-PSL interface specification, and the sizes are derived in the
-Organza-PSL design plan, Size and Floorplan.
+Organza-PSL goes into the chip as one flat hard block, built on ASAP7 for a
+core clock of 1105.92 MHz. It comes at two levels, built from the same RTL,
+and the chip takes one of them: ``organza_psl`` with ``LANES`` = 6 and the
+derivative ``organza_psl_x8`` with ``LANES`` = 8. Each adds one complex sum
+per lane per core cycle. Each outline is a 1.6:1 rectangle with the long
+edge to the south, and it is frozen with the RTL. The behaviour at the ports
+and registers is in the Organza-PSL interface specification, and the sizes
+are derived in the Organza-PSL design plan, Size and Floorplan, and in its
+section on the derivative.
+
+================== ======================= =======================
+Level              ``organza_psl``         ``organza_psl_x8``
+================== ======================= =======================
+``LANES``          6                       8
+Throughput         6.6355 G sums/s         8.8474 G sums/s
+SRAM macros        20                      24
+Placed instances   70,435                  81,133
+Core               260.93 x 163.08 um      292.03 x 182.52 um
+Die                263.09 x 165.24 um      294.19 x 184.68 um
+                   (43,473 um2)            (54,331 um2)
+ID register        0x50530106              0x50530108
+Group on the link  76 units                100 units
+================== ======================= =======================
+
+The 6-lane figures are from the floorplan run of the 6-lane netlist and the
+routed layout of the closing sign-off run (``runs/signoff_six_lanes.rst``),
+the 8-lane ones from the derivative's layout run (``runs/eight_lanes.rst``)
+and its whole sign-off (``runs/signoff_eight_lanes.rst``).
+
+The chip takes the level whose throughput it needs. The derivative meets
+the specification's throughput of 8.847 G sums/s with 8 lanes, and
+``organza_psl`` is about 13% smaller in placed instances and 20% in die
+area. The group layout on the link depends on ``LANES`` (76 or 100 units),
+so every chip of one chain must take the same level. Software can check it
+in the low byte of the ID register (0x06 or 0x08).
+
+Both levels hold more than the specification's estimate of about 50,000
+placed instances at 8 lanes, and the design plan takes each measured count
+as its level's planned size. The chip's floorplan must therefore take the
+outlines above, not ones scaled from the estimate.
 
 Views
 -----
@@ -18,7 +48,11 @@ Views
 ``make handoff`` writes the views from the final routed database into
 ``build/handoff``, with a README that lists each file and its checksum.
 The record of the hand-off views in runs/ gives the slack comparison of the
-stand-alone SDCs.
+stand-alone SDCs of the 6-lane block. For the derivative,
+``make handoff LEVEL=organza_psl_x8`` writes the views into
+``build/organza_psl_x8/handoff``. Its files are named ``organza_psl_x8.*``
+(for example ``organza_psl_x8.lef`` and ``organza_psl_x8_func_ss.lib``),
+while the cell inside them is ``organza_psl``, the RTL top, at both levels.
 
 ========================= ==================================================
 View                      Content
@@ -60,7 +94,8 @@ Pins and edges
 --------------
 
 Signal pins use M5 on the south and north edges and M6 on the west and east
-edges. Pin positions are fixed in the LEF.
+edges. Pin positions are fixed in the LEF. Both levels have the same pins on
+the same edges and layers.
 
 ====== ====== ========================================================== ========== =====
 Edge   Layer  Ports                                                      Clock      Pins
@@ -81,11 +116,13 @@ stretch below the exponent-history macros at the south-east corner has no
 pins. The PHY should therefore sit south of the block's west and middle
 parts, with short and matched wires to the pins. Pins stand at least 4
 routing tracks apart (0.192 um on M5, 0.256 um on M6), a spacing set by the
-combiner's pins, which share the west edge below the alignment macros.
+combiner's pins, which share the west edge below the alignment macros. The
+derivative's taller west edge leaves the combiner's pins 94.5 um, so its
+pins stand 5 tracks apart (0.24 um on M5, 0.32 um on M6).
 
 ``cmb_sum`` keeps its 256 bits, but at ``LANES`` = 6 the block reads lanes 0
 to 5 (``cmb_sum[191:0]``) only. Bits [255:192], lanes 6 and 7, are not read,
-and their value does not matter.
+and their value does not matter. The derivative reads all 256 bits.
 
 The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and
 that each output sees 5 fF. A weaker driver or a larger load at the chip
@@ -122,6 +159,22 @@ The insertion delays count from the pin to the registers, clock controller
 included, and the Liberty model carries the values measured on the routed
 block. The core clock is balanced over the whole block, and the link clock
 serves only the south strip with the port registers and the crossing FIFOs.
+The routed blocks measure as follows:
+
+=============================== ================= ==================
+Figure                          ``organza_psl``   ``organza_psl_x8``
+=============================== ================= ==================
+``core_clk`` insertion, worst   268.3 ps          305.5 ps
+``core_clk`` skew               32.7 ps           44.6 ps
+``link_clk`` insertion, worst   167.8 ps          174.9 ps
+``link_clk`` skew               14.5 ps           10.6 ps
+TX port registers               162.7 ps          173.3 ps
+=============================== ================= ==================
+
+The 6-lane figures are from the clock report of the closing sign-off run
+(``runs/signoff_six_lanes.rst``), the 8-lane ones from the clock report of
+the routed derivative (``make clock-report LEVEL=organza_psl_x8``, in
+``runs/eight_lanes.rst``).
 
 Each budget below is the external delay that the block's SDC assumes at the
 pin.
@@ -243,6 +296,10 @@ The feed points of the block's IR analysis are the chip's bumps over the
 block. We plan with the bumps of each rail 50 um apart. This pitch is a
 planning figure and belongs to the chip's bump plan. If the bump plan gives a
 coarser pitch over the block, the block's analysis must be run again with it.
+Both levels use the same plan, with 16 um pads, and ``make signoff`` writes
+each level's feed points from its routed layout with
+``scripts/bump_sources.py`` (``signoff/organza_psl_x8.bumps.toml`` for the
+derivative).
 
 Static IR drop is analysed at the workload's power, taken from the routed
 netlist with its parasitics on a simulation of the testbench's sustained
@@ -250,28 +307,38 @@ workload. The power counted for each macro has two parts that are added: its
 Liberty energy per clock edge at the workload's activity, and the
 specification's estimate for its kind, given below.
 
-============================== ====== ===================== ==========
-Macro                          Count  Estimate per macro    Sum
-============================== ====== ===================== ==========
-256x128 SRAM (alignment)       6      3 mW                  18 mW
-256x64 SRAM (history)          6      0.5 mW                3 mW
-64x64 register file (FIFOs)    8      1.5 mW                12 mW
-============================== ====== ===================== ==========
+============================== =========== =============== ==================
+Macro                          Per macro   ``organza_psl`` ``organza_psl_x8``
+============================== =========== =============== ==================
+256x128 SRAM (alignment)       3 mW        6, 18 mW        8, 24 mW
+256x64 SRAM (history)          0.5 mW      6, 3 mW         8, 4 mW
+64x64 register file (FIFOs)    1.5 mW      8, 12 mW        8, 12 mW
+Sum                                        33 mW           40 mW
+============================== =========== =============== ==================
 
 The SRAMs' Liberty views are typical-only, so the macro figures of the
 analysis are estimates.
 
 The limit is a static drop of 2% on VDD and 2% on VSS (14 mV of the
 typical corner's 0.7 V, the corner of the power analysis).
-The drops of the levels in a hierarchy add. The block is held to 2% at its own
-feed points, and the chip's grid above the bumps is outside this budget. The
-chip must keep its drop, down to the bumps, within what its limit leaves
-after the block's 2%. The whole sign-off run of the closing layout
-(runs/signoff_six_lanes.rst) measured 146.2 mW at the workload, 112.3 mW of
-it in the macros, and a static drop of 1.14% on VDD and 1.24% on VSS.
-The register files draw the densest current, about 10 mA each over
-234 um2, so the chip should not route its own supply thin over the south
-edge of the block.
+The drops of the levels in a hierarchy add. The block, at either level, is
+held to 2% at its own feed points, and the chip's grid above the bumps is
+outside this budget. The chip must keep its drop, down to the bumps, within
+what its limit leaves after the block's 2%. The whole sign-off runs measured
+the following at the workload:
+
+================== ========= ========== ==================================
+Level              Power     In macros  Static drop
+================== ========= ========== ==================================
+``organza_psl``    146.2 mW  112.3 mW   1.14% on VDD, 1.24% on VSS
+``organza_psl_x8`` 172.8 mW  132.1 mW   1.69% on the worse rail
+================== ========= ========== ==================================
+
+The 6-lane row is from the closing sign-off run (runs/signoff_six_lanes.rst)
+and the 8-lane row from the derivative's whole sign-off
+(runs/signoff_eight_lanes.rst). At both levels the register files draw
+the densest current, about 10 mA each over 234 um2, so the chip should not
+route its own supply thin over the south edge of the block.
 
 Test
 ----
@@ -382,9 +449,6 @@ which the first chain load gives with a wide margin.
 Open items
 ----------
 
-- The block holds 70,435 placed instances against the specification's
-  about 50,000, at the lane count nearest that size. The chip's floorplan
-  must take the outline above, not one scaled from the estimate.
 - The SRAM and register-file views are typical-only. Their timing is
   derated by 10% and their power is the Liberty clock-pin energy plus the
   specification's estimate, so both are estimates.
