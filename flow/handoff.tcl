@@ -4,6 +4,7 @@ set out_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set view $::env(HANDOFF_VIEW)
 set corner $::env(HANDOFF_CORNER)
+set level [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : "organza_psl"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 4}]
@@ -41,10 +42,10 @@ set ::clock_tree_built 1
 # every corner, and no helper is needed to read it.
 if {$view eq "sdc"} {
   set mode $::env(HANDOFF_MODE)
-  read_spef $out_dir/organza_psl_$corner.spef
+  read_spef $out_dir/${level}_$corner.spef
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  set written $work_dir/organza_psl_$mode.written.sdc
+  set written $work_dir/${level}_$mode.written.sdc
   write_sdc -map_hpins $written
 
   # Header of our own in place of the writer's, which lists the libraries of
@@ -57,15 +58,15 @@ if {$view eq "sdc"} {
   set source [open $written]
   set text [read $source]
   close $source
-  set sdc [open $out_dir/organza_psl_$mode.sdc w]
-  puts $sdc "# Organza-PSL, mode $mode ($mode_pins($mode)), times in ps and loads in fF"
+  set sdc [open $out_dir/${level}_$mode.sdc w]
+  puts $sdc "# Organza-PSL, level $level, mode $mode ($mode_pins($mode)), times in ps and loads in fF"
   foreach line [split [string trimright $text \n] \n] {
     if {![string match "# generated-by*" $line] && ![string match "# libraries*" $line]} {
       puts $sdc $line
     }
   }
   close $sdc
-  puts "Handoff $mode: organza_psl_$mode.sdc"
+  puts "Handoff $mode: ${level}_$mode.sdc"
   exit
 }
 
@@ -75,12 +76,12 @@ if {$view eq "sdc"} {
 # into every arc, and the top adds its own drivers.
 if {$view eq "model"} {
   set mode $::env(HANDOFF_MODE)
-  read_spef $out_dir/organza_psl_$corner.spef
-  read_sdc $work_dir/organza_psl_${mode}_undriven.sdc
+  read_spef $out_dir/${level}_$corner.spef
+  read_sdc $work_dir/${level}_${mode}_undriven.sdc
   report_checks -path_delay max -format end -group_path_count 1
   report_checks -path_delay min -format end -group_path_count 1
-  write_timing_model -library_name organza_psl_${mode}_$corner -cell_name organza_psl $out_dir/organza_psl_${mode}_$corner.lib
-  puts "Handoff $mode $corner: organza_psl_${mode}_$corner.lib"
+  write_timing_model -library_name ${level}_${mode}_$corner -cell_name organza_psl $out_dir/${level}_${mode}_$corner.lib
+  puts "Handoff $mode $corner: ${level}_${mode}_$corner.lib"
   exit
 }
 
@@ -88,8 +89,8 @@ if {$view eq "model"} {
 # The kit has one set of extraction rules, so the files of the three corners
 # hold the same values.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/organza_psl_$corner.spef
-puts "Handoff $corner: organza_psl_$corner.spef"
+write_spef $out_dir/${level}_$corner.spef
+puts "Handoff $corner: ${level}_$corner.spef"
 
 # The views that do not depend on the corner come from the typical session
 if {$corner ne "tt"} {
@@ -100,12 +101,12 @@ if {$corner ne "tt"} {
 # The writer blocks every layer that the block uses, M9 included, which
 # would keep the chip's grid off the supply pins there. M9 is therefore
 # opened again. M8 stays blocked, because it holds the block's own straps.
-set abstract $work_dir/organza_psl.written.lef
+set abstract $work_dir/$level.written.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 set source [open $abstract]
 set text [read $source]
 close $source
-set lef [open $out_dir/organza_psl.lef w]
+set lef [open $out_dir/$level.lef w]
 set layer ""
 set in_obstruction 0
 foreach line [split [string trimright $text \n] \n] {
@@ -137,7 +138,7 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $out_dir/organza_psl.v
+write_verilog -remove_cells $physical $out_dir/$level.v
 
 # Functional clock of each scan element
 read_sdc constraints/func.sdc
@@ -147,7 +148,7 @@ read_sdc constraints/func.sdc
 # inverts it once more. The polarity column says whether a flop holds the
 # value shifted in at scan_in (+) or its complement (-).
 set chains [open $out_dir/scan_chains.txt w]
-puts $chains "# Organza-PSL scan chains, from the routed database"
+puts $chains "# Organza-PSL scan chains of level $level, from the routed database"
 puts $chains "# Shift: test_mode = 1 and scan_en = 1 (active high), every element on scan_clk (rising edge)."
 puts $chains "# Capture: test_mode = 1 and scan_en = 0, each element on the functional clock given below."
 puts $chains "# Element lines run from scan_in to scan_out: kind, instance, cell, functional clock, polarity."
@@ -243,11 +244,11 @@ if {$chain_count == 0} {
 # database keeps instance names escaped as DEF writes them.
 set units [$block getDefUnits]
 set die [$block getDieArea]
-set def [open $out_dir/organza_psl_scan.def w]
+set def [open $out_dir/${level}_scan.def w]
 puts $def "VERSION 5.8 ;"
 puts $def "DIVIDERCHAR \"/\" ;"
 puts $def "BUSBITCHARS \"\[\]\" ;"
-puts $def "DESIGN organza_psl ;"
+puts $def "DESIGN [$block getName] ;"
 puts $def "UNITS DISTANCE MICRONS $units ;"
 puts $def "DIEAREA ( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] ) ;"
 puts $def ""
@@ -266,4 +267,4 @@ puts $def "END SCANCHAINS"
 puts $def ""
 puts $def "END DESIGN"
 close $def
-puts "Handoff views: organza_psl.lef, organza_psl.v, scan_chains.txt, organza_psl_scan.def with $chain_count chains"
+puts "Handoff views: $level.lef, $level.v, scan_chains.txt, ${level}_scan.def with $chain_count chains"

@@ -104,6 +104,14 @@ foreach sdc $::env(COMPARE_SDCS) {
   close $file
 }
 
+# The sign-off columns only where the level has a sign-off report
+set rule "============ ========== ========== =========="
+set signoff_columns ""
+if {$signoff ne "" && [file isdirectory $signoff]} {
+  append rule " ========== =========="
+  set signoff_columns "%10s %10s"
+}
+
 set tables [open $::env(COMPARE_TABLES) w]
 foreach mode $::env(COMPARE_MODES) {
   foreach check $checks {
@@ -132,15 +140,14 @@ foreach mode $::env(COMPARE_MODES) {
     puts $tables $title
     puts $tables [string repeat "~" [string length $title]]
     puts $tables ""
-    set rule "============ ========== ========== ========== ========== =========="
     puts $tables $rule
-    puts $tables [format "%-12s %10s %10s %10s %10s %10s" "Group" "Own SDC" "Hand-off" "Diff." "Sign-off" "vs. s.-o."]
+    puts $tables [string trimright [format "%-12s %10s %10s %10s $signoff_columns" "Group" "Own SDC" "Hand-off" "Diff." "Sign-off" "vs. s.-o."]]
     puts $tables $rule
     foreach group [lsort [dict keys $own]] {
       set mine [dict get $own $group]
       if {![dict exists $handoff $group]} {
         fail "$mode $check $group: not in the hand-off SDC's run"
-        puts $tables [format "%-12s %10.1f %10s %10s %10s %10s" [string map {" " _} $group] $mine "none" "" "" ""]
+        puts $tables [format "%-12s %10.1f %10s" [string map {" " _} $group] $mine "none"]
         continue
       }
       set theirs [dict get $handoff $group]
@@ -151,7 +158,7 @@ foreach mode $::env(COMPARE_MODES) {
         set from_signoff [format %.1f [dict get $reported $group]]
         set signoff_difference [format %+.1f [expr {$theirs - [dict get $reported $group]}]]
       }
-      puts $tables [format "%-12s %10.1f %10.1f %+10.1f %10s %10s" [string map {" " _} $group] $mine $theirs $difference $from_signoff $signoff_difference]
+      puts $tables [string trimright [format "%-12s %10.1f %10.1f %+10.1f $signoff_columns" [string map {" " _} $group] $mine $theirs $difference $from_signoff $signoff_difference]]
       if {abs($difference) > $limit} {
         fail "$mode $check $group: hand-off SDC $theirs ps, own SDC $mine ps, [format %+.1f $difference] ps apart"
       }
