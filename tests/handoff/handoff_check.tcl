@@ -25,6 +25,7 @@ link_design handoff_top
 set master [[ord::get_db] findMaster organza_psl]
 set width [$master getWidth]
 set height [$master getHeight]
+set microns [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 set edges {
   south {rx_data* tx_data* link_clk link_rst_n}
   west {cmb_valid cmb_tag* cmb_sum* cmb_ready}
@@ -88,21 +89,51 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     fail "LEF: $layer is not blocked over the whole block"
   }
 }
-puts "Abstract: [format %.3f [expr {$width / 1000.0}]] x [format %.3f [expr {$height / 1000.0}]] um, $misplaced pins off their edge, supplies [lsort $supplies], blocked [lsort -unique $blocked]"
+puts "Abstract: [format %.3f [expr {$width / $microns}]] x [format %.3f [expr {$height / $microns}]] um, $misplaced pins off their edge, supplies [lsort $supplies], blocked [lsort -unique $blocked]"
 
 # Floorplan with the block as a macro
-# The block is placed in the middle, so that each group of registers lies
-# beside its own edge.
-initialize_floorplan -die_area {0 0 400 300} -core_area {5 5 395 295} -site asap7sc7p5t
+# The block is placed in the middle of a die that leaves the same margin on
+# every side. 67.5 um is a whole number of rows and sites.
+set margin 67.5
+set die_width [expr {$width / $microns + 2 * $margin}]
+set die_height [expr {$height / $microns + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 5 5 [expr {$die_width - 5}] [expr {$die_height - 5}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set macro [$block findInst u_block]
 set units [$block getDbUnitsPerMicron]
 $macro setOrient R0
-$macro setLocation [expr {round(68.4 * $units)}] [expr {round(67.5 * $units)}]
+$macro setLocation [expr {round($margin * $units)}] [expr {round($margin * $units)}]
 $macro setPlacementStatus FIRM
 place_pins -hor_layers M4 -ver_layers M5
-global_placement -density 0.6 -skip_initial_place
+
+# Registers beside their block pins
+# Each register is put 2 um outside the block pin that it drives or reads,
+# as a chip would place it. Left to the placer, a register follows its top
+# port instead, and the long wire to the block pin then eats the budget that
+# the check is about.
+set gap 2.0
+foreach {name pin} {rx_reg rx_data[0] tx_reg tx_data[0] cmb_reg cmb_sum[0] ready_reg cmb_ready
+    hwdata_reg hwdata[0] hrdata_reg hrdata[0] scan_in_reg scan_in[0] scan_out_reg scan_out[0]} {
+  set register [$block findInst $name]
+  set register_width [expr {[[$register getMaster] getWidth] / $microns}]
+  set register_height [expr {[[$register getMaster] getHeight] / $microns}]
+  set box [lindex [[lindex [[$master findMTerm $pin] getMPins] 0] getGeometry] 0]
+  set x [expr {$margin + ([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+  set y [expr {$margin + ([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+  if {[$box yMin] == 0} {
+    set y [expr {$margin - $gap - $register_height}]
+  } elseif {[$box yMax] == $height} {
+    set y [expr {$margin + $height / $microns + $gap}]
+  } elseif {[$box xMin] == 0} {
+    set x [expr {$margin - $gap - $register_width}]
+  } else {
+    set x [expr {$margin + $width / $microns + $gap}]
+  }
+  $register setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $register setPlacementStatus PLACED
+}
 detailed_placement
 check_placement
 
