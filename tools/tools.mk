@@ -2,8 +2,10 @@
 
 # Synthesis: gatesyn, from a Tcl script (tools/synth.tcl)
 SYNTHESIZE ?= gatesyn tools/synth.tcl
-# Layout stages: laypnr runs OpenROAD's Tcl, one stage a call
-LAYOUT ?= laypnr -threads 8 -exit
+# Layout stages: laypnr runs OpenROAD's Tcl, one stage a call. A make
+# include can set LAYOUT_THREADS for its own targets.
+LAYOUT_THREADS ?= 8
+LAYOUT ?= laypnr -threads $(LAYOUT_THREADS) -exit
 # Equivalence of the synthesized netlist with the RTL: eqcheck with a job file
 EQUIVALENCE ?= tools/eqcheck.sh
 # Pictures and DEF reading: OpenROAD itself
