@@ -84,11 +84,18 @@ each port group against its budget.
 
 Two limits of the views are known. The router's extraction in the SPEF reads
 4 to 7 ps less setup slack than the sign-off's extraction on the link and
-crossing paths, which errs on the safe side. In ``shift`` the kit's clock
-gate views pass no clock edge while their enable is held high, so a timer
-that uses them, and the shift model, leave the core and link registers on
-``scan_clk`` untimed; the block's sign-off times them, and the test ports
-are not affected, since every chain starts and ends on ``hclk`` registers.
+crossing paths, which errs on the safe side. In ``shift`` the scan gate of
+each clock controller has its enable held at 1 by ``scan_en``. The timer then
+disables the unconditional clock arc of the kit's clock-gate view in favour
+of a conditional arc that carries only the falling edge, so a flat run of
+the block's netlist with the kit's views gives the core and link registers
+no rising ``scan_clk`` edge. Because the shift SDC counts its port budgets
+from a core register's clock pin, the ports, the test ports included, are
+untimed in such a run as well. The shift timing model is not affected: it
+holds the setup and hold arcs of ``scan_in`` and the clock-to-output arcs of
+``scan_out``, and a session with the rising edge restored writes the same
+port arcs. The block's sign-off times these registers. The timer's report
+lines are in ``runs/shift_model.rst``.
 
 Pins and edges
 --------------
@@ -454,7 +461,9 @@ Open items
   specification's estimate, so both are estimates.
 - The feed points assume each rail's bumps 50 um apart over the block. A
   coarser bump plan needs a new IR analysis of the block.
-- The shift timing model leaves the core and link registers on ``scan_clk``
-  untimed, as described under Views. The block's sign-off times them.
+- A flat run of the block in the timer with the kit's clock-gate views
+  leaves the core and link registers on ``scan_clk`` and the shift port
+  budgets untimed, as described under Views. The shift model is complete,
+  and the block's sign-off times those registers.
 - The scan DEF matches the chain table by count. No test tool has read it
   yet.

@@ -195,3 +195,13 @@ model see the gated trees. The scan DEF has been written and checked by
 count (11,207 flops and 33 lockup latches with 0 bits), but it has
 not been read by a test tool. Power views and a chip-level flat timing run
 are outside this record.
+
+Later corrections
+-----------------
+
+Two statements above were found wrong later. The shift model is complete,
+and the test ports are the ones a flat run leaves untimed: ``shift_model.rst``
+has the timer's report lines. The hand-off check's figures above predate the
+change that places each register of its small top beside its block pin. At
+8 lanes the placer had pulled the combiner register towards the top's own
+port, and that wire alone took more than the 407 ps budget.
