@@ -14,3 +14,18 @@ organza_psl,setup_slack_ns,0.04182
 organza_psl,synth_cells,55155
 organza_psl,timed_endpoints,74004
 organza_psl,wire_length_um,551965
+organza_psl_x8,bench_latency_ns,28.16
+organza_psl_x8,bench_throughput_gsps,8.8474
+organza_psl_x8,cell_area_um2,10720.8
+organza_psl_x8,core_area_um2,53301.7
+organza_psl_x8,die_area_um2,54331.4
+organza_psl_x8,excepted_endpoints,6138
+organza_psl_x8,exceptions,19
+organza_psl_x8,hold_slack_ns,0.007034
+organza_psl_x8,max_delays_ns,0.904
+organza_psl_x8,period_ns,0.904224
+organza_psl_x8,power_mw,172.828
+organza_psl_x8,setup_slack_ns,0.035792
+organza_psl_x8,synth_cells,62372
+organza_psl_x8,timed_endpoints,84342
+organza_psl_x8,wire_length_um,693362
