@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. The rows up to
-third_route are at ``LANES`` = 8. Slacks are in ps,
+third_route are at ``LANES`` = 8 before the RTL freeze, and the rows marked
+(x8) are the derivative ``organza_psl_x8``. Slacks are in ps,
 at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and the
 setup uncertainty of each clock; hold is the worst at FF or SS. Placement
 rows use ideal clocks, later rows the built trees. Area is the LEF area of
@@ -34,6 +35,10 @@ _lanes          sign-off
 release_1_0     whole        +41.8    +113.1   0     +7.3   0        0     9,333
                 sign-off,
                 release
+eight_lanes     routed,      +42.6    +86.3    0     +7.1   0        0     n/a
+(x8)            ECO
+signoff_eight   whole        +35.8    +88.1    0     +7.0   0        0     10,721
+_lanes (x8)     sign-off
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -59,3 +64,9 @@ Records
   stand-alone SDCs.
 - ``release_1_0.rst``: the release build from a clean checkout, with the
   release bars: SIGNOFF PASS.
+- ``eight_lanes.rst``: the derivative's floorplan, placement and route.
+- ``signoff_eight_lanes.rst``: the derivative's whole sign-off, with
+  ``--record``: SIGNOFF PASS.
+- ``shift_model.rst``: why a flat run of the block in the timer loses the
+  rising ``scan_clk`` edge at the clock controllers' gates, and why the
+  shift model is complete.
