@@ -140,17 +140,21 @@ controllers alone allow more. Because the scan gate latches ``scan_en``
 while ``scan_clk`` is low, a change in the high phase takes effect at the
 next fall, and a change in the low phase at once. Neither can cut a pulse.
 What the controllers need is that the change reaches both gates before the
-next rise, and ``scan_en`` takes up to 1.48 ns at SS (0.66 ns at FF) from its
-pin to the gates and the latches beside them. The simulation below passes
-for changes 0.5, 4, 6 and 8 ns after a rise. A change 1 ns before a rise
-comes too late at SS, and the first unload pulse is lost.
+next rise. ``scan_en`` takes up to 1.48 ns at SS (0.66 ns at FF) from its
+pin to the gates and the latches beside them in ``organza_psl``, and
+0.80 ns (0.35 ns) in ``organza_psl_x8``. The simulation below passes for
+changes 0.5, 4, 6 and 8 ns after a rise at both levels. A change 1 ns before
+a rise comes too late for ``organza_psl`` at SS, and the first unload pulse
+is lost. A change 0.1 ns before a rise is too late at both levels.
 
 Netlist simulation
 ------------------
 
 ``tools/occ_sdf_sim.sh`` checks the protocol on the routed block with its
-cell and wire delays. It copies the routed netlist and database from
-``build/be`` into ``build/occ_sdf``, extracts the parasitics of the routed
+cell and wire delays (``make occ-sdf``, with ``LEVEL=organza_psl_x8`` for
+the derivative). It copies the routed netlist and database from ``build/be``
+into ``build/occ_sdf`` (under ``build/organza_psl_x8`` for the derivative),
+extracts the parasitics of the routed
 metal (``tests/occ/occ_extract.tcl``) and has OpenSTA write SDF at SS and at
 FF from the kit's libraries of that corner (``tests/occ/occ_write_sdf.tcl``).
 ``tests/occ/occ_cone.py`` then cuts both controllers, the ``hclk`` test
@@ -175,28 +179,33 @@ controller output:
 * no unknown level, and no scan pulse lost or added around a capture
 * on the ``hclk`` tree, one pulse per capture and none of ``hclk`` itself
 
-The run of 23 December 2026 on the routed block of 04:47 UTC (six lanes,
-scan inputs buffered beside their pins) gave:
+The runs of 23 December 2026 on the routed layouts of both levels (the
+6-lane one of release 1.0, and the derivative's of ``runs/eight_lanes.rst``)
+gave:
 
-============================================ ================= =================
-Result                                       SS, late delays   FF, early delays
-============================================ ================= =================
-Functional pulses, core and link             128 and 128       128 and 128
-Shift pulses at each output                  392               392
-``core_clk`` high phases in test mode        449 to 455 ps     450 to 454 ps
-``link_clk`` high phases in test mode        635 to 640 ps     639 to 641 ps
-Narrowest low phase, core and link           449 and 640 ps    450 and 640 ps
-Leg closed (at the pins) to last pulse ended 6.03 and 8.57 ns  5.46 and 7.74 ns
-``scan_en`` pin to the gates and latches     1.48 ns           0.66 ns
-Timing check violations                      0                 0
-Result                                       BENCH PASS        BENCH PASS
-============================================ ================= =================
+============================================ ================= ================= ================= =================
+Result                                       6 lanes, SS       6 lanes, FF       8 lanes, SS       8 lanes, FF
+============================================ ================= ================= ================= =================
+Functional pulses, core and link             128 and 128       128 and 128       128 and 128       128 and 128
+Shift pulses at each output                  392               392               392               392
+``core_clk`` high phases in test mode        449 to 455 ps     450 to 454 ps     450 to 455 ps     451 to 454 ps
+``link_clk`` high phases in test mode        635 to 640 ps     639 to 641 ps     634 to 638 ps     637 to 641 ps
+Narrowest low phase, core and link           449 and 640 ps    450 and 640 ps    449 and 642 ps    450 and 639 ps
+Leg closed (at the pins) to last pulse ended 6.03 and 8.57 ns  5.46 and 7.74 ns  5.70 and 8.19 ns  5.29 and 7.57 ns
+``scan_en`` pin to the gates and latches     1.48 ns           0.66 ns           0.80 ns           0.35 ns
+Timing check violations                      0                 0                 0                 0
+Result                                       BENCH PASS        BENCH PASS        BENCH PASS        BENCH PASS
+============================================ ================= ================= ================= =================
+
+SS runs take the late delays and FF runs the early ones.
 
 Two cases must fail, and do. In the first the core controller's enable is
 taken from one window flop alone, so it counts one pulse (161 errors, every
 capture short of a pulse). In the second the tester moves ``scan_en``
-9 ns after the rise of ``scan_clk``, which this protocol does not allow
-(32 errors, a shift pulse lost in each of 16 captures).
+9.9 ns after the rise of ``scan_clk``, 0.1 ns before the next rise, which
+this protocol does not allow (32 errors at each level, a shift pulse lost in
+each of 16 captures). It moved ``scan_en`` at 9 ns until the derivative's
+layout, whose faster ``scan_en`` tree took that change in time.
 
 Some things are not covered. The first synchronizer flop samples an
 asynchronous input, and its setup and hold checks are left out of the SDF,
