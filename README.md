@@ -37,8 +37,8 @@ of each row below runs between flip-flops.
 
 | Target (specification) | `organza_psl` (6 lanes) | `organza_psl_x8` (8 lanes) | Met |
 |---|---|---|---|
-| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +41.8 ps (func and capture) | +35.8 ps (capture), +39.1 ps (func) | yes |
-| Hold at FF and SS, 8 ps uncertainty | +7.3 ps (FF) | +7.0 ps (FF) | yes |
+| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode (estimate on paths through the SRAMs) | +41.8 ps (func and capture) | +35.8 ps (capture), +39.1 ps (func) | yes |
+| Hold at FF and SS, 8 ps uncertainty (estimate on paths through the SRAMs) | +7.3 ps (FF) | +7.0 ps (FF) | yes |
 | Throughput, one sum per lane per core cycle | 6.6355 G sums/s (goal 6.635) | 8.8474 G sums/s (goal 8.847) | yes |
 | Latency RX header to TX header (limit 37.061 ns) | 28.16 ns | 28.16 ns | yes |
 | Skew per domain (limit 80 ps) | core_clk 32.7, link_clk 14.5, hclk 3.6 ps | core_clk 44.6, link_clk 10.6, hclk 1.9 ps | yes |
