@@ -1,3 +1,89 @@
+Organza-PSL release 1.1
+=======================
+
+Release 1.1 adds the 8-lane derivative ``organza_psl_x8`` beside the 6-lane
+block ``organza_psl`` of release 1.0. Both are built from the same frozen
+RTL; the derivative sets ``LANES`` = 8 through ``PSL_LANES`` in its own
+design file, and nothing else of the RTL differs. The 6-lane block keeps its
+function, its figures and its layout: its netlist and final DEF are those of
+1.0 byte for byte. Every chip of one chain must use the same level, because
+the link format depends on the lane count.
+
+The release build ran on commit ``5a1e864`` from a clean checkout with an
+empty build folder: ``make signoff`` with the release bars of the sign-off
+command gave SIGNOFF PASS at both levels and exited 0, and the hand-off
+views of both levels and their checks passed (record in runs/,
+``release_1_1.rst``). The commits after ``5a1e864`` change documents and
+CI's equivalence scripts only, and the release is tagged ``v1.1``.
+
+What changed
+------------
+
+- The derivative ``organza_psl_x8``: 24 macros, 8.8474 G sums/s, its own
+  design file, sign-off configuration, limits, feed points, build folder
+  (``build/organza_psl_x8``) and hand-off views (``organza_psl_x8.*``).
+- ``make signoff`` builds and signs off both levels and exits 0 only when
+  every step of both passed. ``make signoff-level LEVEL=...`` does one.
+- Each level's placed instance count is held to its planned size within
+  5%, counted on the routed database. The planned size is the measured
+  count, corrected in the design plan's Size section from the
+  specification's estimate of about 50,000.
+- ``make signoff`` also runs the clock controllers' simulation with SS and
+  FF delays on the routed block of each level. Its late ``scan_en`` case now
+  moves the enable 0.1 ns before the rise of ``scan_clk``.
+- CI proves the legalized placement (scan flops, chains and port buffers)
+  equal to the RTL, with ``scan_en`` at 0 and the scan outputs left out,
+  after the synthesized netlist, and checks that the proof fails on a
+  netlist with one inverter made a buffer. CI also runs the derivative's
+  lock, design and bench checks, its flow through placement and its early
+  sign-off, in about 16 minutes in all.
+- The shift timing model was found complete. The limit in the integration
+  notes is now stated for what it is: a flat run in the timer with the
+  kit's clock-gate views loses the rising ``scan_clk`` edge at the clock
+  controllers' gates (``runs/shift_model.rst``).
+- The electrical repair with the test nets freed is one procedure of the
+  corner set-up file, used by detailed placement, clock trees and ECO.
+
+Figures
+-------
+
+All figures are from the release build and equal those of each level's
+closing sign-off run (``signoff_six_lanes.rst``, ``signoff_eight_lanes.rst``).
+
+========================================= ==================== ==================== ============
+Figure                                    ``organza_psl``      ``organza_psl_x8``   Target
+========================================= ==================== ==================== ============
+Setup slack at SS, worst of every mode    +41.8 ps             +35.8 ps             0 or more
+Hold slack at FF and SS                   +7.3 ps              +7.0 ps              0 or more
+Throughput, bench workload                6.6355 G sums/s      8.8474 G sums/s      6.635, 8.847
+Latency, RX header to TX header           28.16 ns             28.16 ns             37.061 ns
+core_clk insertion and skew               268.3 ps, 32.7 ps    305.5 ps, 44.6 ps    350, 80 ps
+link_clk insertion and skew               167.8 ps, 14.5 ps    174.9 ps, 10.6 ps    350, 80 ps
+TX port registers' insertion              162.7 ps             173.3 ps             230 ps
+Static IR drop, VDD and VSS               1.14%, 1.24%         1.69%, 1.60%         2%
+Power, workload at TT (macros estimated)  146.2 mW             172.8 mW             none
+Die                                       43,473 um2           54,331 um2           level's goal
+Placed instances, planned size            70,435 (70,400)      81,133 (81,200)      within 5%
+SLVT share, routed                        3.1% of cells        7.0% of cells        32%
+Scan chains                               16, 700 to 701       16, 794 to 795       within 5%
+Coverage, lines and branches              99.6%, 98.8%         99.6%, 99.0%         90%
+Mutants caught, all and control           96.7%, 95%           93.3%, 95%           85%, 70%
+DRC, LVS, routing                         no violation         no violation         none
+========================================= ==================== ==================== ============
+
+Open items
+----------
+
+- The SRAM and register-file views are typical-only, so timing through the
+  macros and the power figures are estimates, derated by 10% in timing.
+- A flat run of either block in the timer with the kit's clock-gate views
+  leaves the core and link registers on ``scan_clk`` and the shift port
+  budgets untimed. The shift model and the block's sign-off time them.
+- The scan DEF has been checked against the chain table by count, and no
+  test tool has read it yet.
+- The derivative's static drop, 1.69%, leaves 0.31% to the 2% limit, at
+  the north edge between the alignment macros.
+
 Organza-PSL release 1.0
 =======================
 

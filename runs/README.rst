@@ -39,6 +39,12 @@ eight_lanes     routed,      +42.6    +86.3    0     +7.1   0        0     n/a
 (x8)            ECO
 signoff_eight   whole        +35.8    +88.1    0     +7.0   0        0     10,721
 _lanes (x8)     sign-off
+release_1_1     whole        +41.8    +113.1   0     +7.3   0        0     9,333
+                sign-off,
+                release
+release_1_1     whole        +35.8    +88.1    0     +7.0   0        0     10,721
+(x8)            sign-off,
+                release
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -70,3 +76,6 @@ Records
 - ``shift_model.rst``: why a flat run of the block in the timer loses the
   rising ``scan_clk`` edge at the clock controllers' gates, and why the
   shift model is complete.
+- ``release_1_1.rst``: the release build of both levels from a clean
+  checkout, with the release bars: SIGNOFF PASS at both, and their hand-off
+  views.

@@ -14,26 +14,23 @@ link format depends on the lane count.
 
 ## Status
 
-Both levels are **signed off**.
-
-`organza_psl` (6 lanes): the whole sign-off run with `--record` on the
-layout of commit `c3b42b7` gave SIGNOFF PASS (record:
-[runs/signoff_six_lanes.rst](runs/signoff_six_lanes.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The layout built from the current
-scripts is that layout byte for byte, so the figures still hold. The own
-checks below ran on the same routed database.
-
-`organza_psl_x8` (8 lanes): the whole sign-off run with `--record` on the
-layout built by the flow scripts of commit `36b86c3` gave SIGNOFF PASS (record:
-[runs/signoff_eight_lanes.rst](runs/signoff_eight_lanes.rst), figures in
-[runs/signoff.csv](runs/signoff.csv), routed picture
-[doc/layout_x8.png](doc/layout_x8.png)). The own checks ran on the same
-routed database.
+Both levels are **signed off**, and release 1.1 holds both. The release
+build from a clean checkout of commit `5a1e864`, `make signoff` with the
+release bars, gave SIGNOFF PASS at both levels and exited 0, with every
+figure of [runs/signoff.csv](runs/signoff.csv) unchanged and the hand-off
+views of both levels checked (record:
+[runs/release_1_1.rst](runs/release_1_1.rst), notes:
+[doc/release_notes.rst](doc/release_notes.rst)). The figures below come from
+that build; they equal those of each level's closing sign-off run
+([runs/signoff_six_lanes.rst](runs/signoff_six_lanes.rst),
+[runs/signoff_eight_lanes.rst](runs/signoff_eight_lanes.rst)). The 6-lane
+final DEF is that of release 1.0 byte for byte. The derivative's routed
+picture is [doc/layout_x8.png](doc/layout_x8.png).
 
 Nothing is open at either level, so there is no `signoff/pending` list.
 Setup and hold are estimates where a path touches an SRAM macro, since the
 macros' timing views are typical-only and are derated by 10%; the worst path
-of each row below runs between flip-flops.
+of each row below runs from a port or a flip-flop to a flip-flop.
 
 | Target (specification) | `organza_psl` (6 lanes) | `organza_psl_x8` (8 lanes) | Met |
 |---|---|---|---|
@@ -47,7 +44,7 @@ of each row below runs between flip-flops.
 | Scan: 16 chains within 5% | 700 to 701 flops, 33 lockup latches; shift simulation of the routed netlist passes | 794 to 795 flops, 33 lockup latches; shift simulation passes | yes |
 | Clock controllers in capture, routed netlist with SS and FF delays | exactly two pulses, no partial pulse | exactly two pulses, no partial pulse | yes |
 | Utilization at the floorplan (52%) | 52.4% of 260.93 x 163.08 um; die 43,473 um2 (goal 42,800 to 44,300) | 51.7% of 292.03 x 182.52 um; die 54,331 um2 (goal 53,500 to 55,350) | yes |
-| Static IR drop per rail (limit 2%) | VDD 1.14%, VSS 1.24% | 1.69% worst rail | yes |
+| Static IR drop per rail (limit 2%) | VDD 1.14%, VSS 1.24% | VDD 1.69%, VSS 1.60% | yes |
 | Placed instances: estimate about 50,000 at 8 lanes; sizing rule gave `LANES` = 6; planned size is the measured one, held within 5% | planned 70,400, measured 70,435 | planned 81,200, measured 81,133 | yes |
 | DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | the same | yes |
 | Coverage, mutants | lines 99.6%, branches 98.8%; mutants 96.7%, control 95% | lines 99.6%, branches 99.0%; mutants 93.3%, control 95% | yes |
