@@ -161,18 +161,27 @@ HANDOFF_CHECK_RUN = HANDOFF_LEF=$(1) HANDOFF_LIB=$(2) CHECK_MODE=$(3) \
 HANDOFF_CHECK_VIEWS := $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF)/$(HANDOFF_NAME)_func_ss.lib $(HANDOFF)/$(HANDOFF_NAME)_shift_ss.lib \
   tests/handoff/handoff_check.tcl tests/handoff/handoff_top.v
 
-handoff-check: $(HANDOFF_CHECK_VIEWS)
+# The scan DEF, chain by chain and element by element, against the chains
+# traced anew in the hand-off netlist
+HANDOFF_SCAN_DEF := $(HANDOFF)/$(HANDOFF_NAME)_scan.def
+HANDOFF_SCAN_CHECK = python3 tests/handoff/scan_def_check.py $(1) $(HANDOFF)/$(HANDOFF_NAME).v > $(2) 2>&1
+HANDOFF_SCAN_VIEWS := $(HANDOFF_SCAN_DEF) $(HANDOFF)/$(HANDOFF_NAME).v tests/handoff/scan_def_check.py
+
+handoff-check: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
 	for mode in func shift; do \
 	  $(call HANDOFF_CHECK_RUN,$(HANDOFF)/$(HANDOFF_NAME).lef,$(HANDOFF)/$(HANDOFF_NAME)_$${mode}_ss.lib,$$mode,$(HANDOFF_CHECK)/$$mode.log) || status=1; \
 	  sed -n '/^Abstract/p; /^Hand-off check/,$$p' $(HANDOFF_CHECK)/$$mode.log; \
-	done; exit $$status
+	done; \
+	$(call HANDOFF_SCAN_CHECK,$(HANDOFF_SCAN_DEF),$(HANDOFF_CHECK)/scan_def.log) || status=1; \
+	cat $(HANDOFF_CHECK)/scan_def.log; exit $$status
 
-# The check must fail on a LEF with rx_data[0] moved to the north edge, and
-# on the shift model given as the functional one. The moved pin takes the
-# top edge from the LEF's SIZE line.
-handoff-check-negative: $(HANDOFF_CHECK_VIEWS)
+# The check must fail on a LEF with rx_data[0] moved to the north edge, on
+# the shift model given as the functional one, and on a scan DEF with the
+# second and third flop of chain 0 swapped. The moved pin takes the top edge
+# from the LEF's SIZE line.
+handoff-check-negative: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
 	mkdir -p $(HANDOFF_CHECK)
 	awk '/^  SIZE /{top = $$4} /^  PIN rx_data\[0\]$$/{moved = 1} \
 	  moved && /^ *RECT /{$$0 = sprintf("        RECT  20 %.3f 20.024 %.3f ;", top - 0.084, top); moved = 0} {print}' \
@@ -183,3 +192,11 @@ handoff-check-negative: $(HANDOFF_CHECK_VIEWS)
 	if $(call HANDOFF_CHECK_RUN,$(HANDOFF)/$(HANDOFF_NAME).lef,$(HANDOFF)/$(HANDOFF_NAME)_shift_ss.lib,func,$(HANDOFF_CHECK)/wrong_mode.log); then \
 	  echo "handoff_check passed the shift model as the functional one" >&2; false; \
 	else grep "^FAIL" $(HANDOFF_CHECK)/wrong_mode.log; fi
+	awk 'NR == FNR { if (/^  - /) chain = $$2; if (chain == "chain_0" && /\( IN SI \)/ && ++flops <= 3) { row[flops] = FNR; text[flops] = $$0 } next } \
+	  FNR == row[2] { print text[3]; next } FNR == row[3] { print text[2]; next } { print }' \
+	  $(HANDOFF_SCAN_DEF) $(HANDOFF_SCAN_DEF) > $(HANDOFF_CHECK)/flops_swapped.def
+	if cmp -s $(HANDOFF_SCAN_DEF) $(HANDOFF_CHECK)/flops_swapped.def; then \
+	  echo "chain 0 of $(HANDOFF_SCAN_DEF) has no three flops to swap" >&2; false; fi
+	if $(call HANDOFF_SCAN_CHECK,$(HANDOFF_CHECK)/flops_swapped.def,$(HANDOFF_CHECK)/flops_swapped.log); then \
+	  echo "scan_def_check passed a scan DEF with two flops swapped" >&2; false; \
+	else grep -E "^chain_0 .* FAIL element [0-9]+ is " $(HANDOFF_CHECK)/flops_swapped.log && grep "^FAIL" $(HANDOFF_CHECK)/flops_swapped.log; fi
