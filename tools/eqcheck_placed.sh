@@ -1,10 +1,13 @@
 #!/bin/sh
 # Equivalence of a placed database with the RTL, scan outputs left out
-# tools/eqcheck_placed.sh [--fault] DATABASE SYNTH_DIR WORK_DIR RTL_FILES...
+# tools/eqcheck_placed.sh [--fault | --eco-fault] DATABASE SYNTH_DIR WORK_DIR RTL_FILES...
 set -e
 case="placed"
 if [ "$1" = "--fault" ]; then
   case="fault"
+  shift
+elif [ "$1" = "--eco-fault" ]; then
+  case="eco_fault"
   shift
 fi
 database=$(realpath "$1")
@@ -54,6 +57,22 @@ print("Fault: %s, the inverter before the port buffer of tx_data[0], is a buffer
 EOF
 fi
 
+# Fault for revision 2: the gate of the ECO that sets ID bit 9 becomes an
+# AND, so the ID reads its revision 1 version again and other reads lose bit 9.
+if [ "$case" = "eco_fault" ]; then
+  python3 - "$work/in/net.v" <<'EOF' || exit 5
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+gate = re.search(r"^ OR2x2_ASAP7_75t_(\w+) eco1_hrdata9_gate ", text, re.M)
+if not gate:
+    sys.exit("no gate eco1_hrdata9_gate in the netlist")
+text = text[:gate.start()] + " AND2x2_ASAP7_75t_%s eco1_hrdata9_gate " % gate.group(1) + text[gate.end():]
+open(path, "w").write(text)
+print("Fault: eco1_hrdata9_gate, the gate of ID bit 9, is an AND")
+EOF
+fi
+
 # Reference without the scan outputs, with the level's defines
 . "$root/tools/eqcheck_inputs.sh"
 
@@ -77,13 +96,15 @@ if [ $status -eq 0 ]; then
 fi
 
 # The fault must be found where it was made
-if [ "$case" = "fault" ] && [ $status -eq 1 ]; then
-  python3 - <<'EOF'
-import json
+if [ "$case" != "placed" ] && [ $status -eq 1 ]; then
+  point="tx_data[0]"
+  [ "$case" = "eco_fault" ] && point="hrdata[9]"
+  python3 - "$point" <<'EOF'
+import json, sys
 report = json.load(open("report.json"))
 points = [difference["golden"] for difference in report["comparison"]["differences"]]
-if report["verdict"] == "NOT-EQUIVALENT" and "tx_data[0]" in points:
-    print("Found: the netlist differs from the RTL at tx_data[0]")
+if report["verdict"] == "NOT-EQUIVALENT" and sys.argv[1] in points:
+    print("Found: the netlist differs from the RTL at %s" % sys.argv[1])
 EOF
 fi
 exit $status
