@@ -21,7 +21,7 @@ Placed instances   70,435                  81,133
 Core               260.93 x 163.08 um      292.03 x 182.52 um
 Die                263.09 x 165.24 um      294.19 x 184.68 um
                    (43,473 um2)            (54,331 um2)
-ID register        0x50530106              0x50530108
+ID register        0x50530106, 0x50530206  0x50530108, 0x50530208
 Group on the link  76 units                100 units
 ================== ======================= =======================
 
@@ -35,7 +35,8 @@ the specification's throughput of 8.847 G sums/s with 8 lanes, and
 ``organza_psl`` is about 13% smaller in placed instances and 20% in die
 area. The group layout on the link depends on ``LANES`` (76 or 100 units),
 so every chip of one chain must take the same level. Software can check it
-in the low byte of the ID register (0x06 or 0x08).
+in the low byte of the ID register (0x06 or 0x08). The two ID values of each
+level belong to revisions 1 and 2, as given under Software.
 
 Both levels hold more than the specification's estimate of about 50,000
 placed instances at 8 lanes, and the design plan takes each measured count
@@ -275,6 +276,35 @@ For example, a head chip with four groups per frame, ``COEF`` = 2 and
 ``DEFEXP`` = 6 is given CONFIG = 0x00000465. The three chips downstream can
 take 0x00000264, with the same ``COEF`` and ``DEFEXP``, in which ``GROUPS``
 keeps its reset value of 2 and is unused.
+
+Software
+--------
+
+Revision 2 of each level adds two interrupt events, COMMIT_DONE (bit 6) and
+SNAPSHOT_DONE (bit 7) of IRQ_STATUS and IRQ_ENABLE. Each is set at the end of
+a commit or a snapshot that a write of software started, and never by the
+core's own reload after a core reset. The ID register tells the level and
+the revision apart, with the version in bits [15:8] and ``LANES`` in bits
+[7:0]:
+
+================== ============ ============
+Level              Revision 1   Revision 2
+================== ============ ============
+``organza_psl``    0x50530106   0x50530206
+``organza_psl_x8`` 0x50530108   0x50530208
+================== ============ ============
+
+Revision 1 ignores IRQ_ENABLE bits 6 and 7, so a driver written for it may
+have set every bit (for example with 0xFFFFFFFF) and clear only bits 0 to 5
+of IRQ_STATUS. On revision 2 such a driver would see ``irq`` held high after
+its first commit. A driver must therefore write 0 to IRQ_ENABLE bits 6 and 7
+unless the version field of the ID reads 0x02.
+
+On revision 2 a driver can wait for COMMIT_DONE instead of polling COMMIT in
+step 3 of the commit above, and clear it by writing 0x40 to IRQ_STATUS. It
+still reads COMMIT before the write (step 2), because a write while the
+block is busy is ignored and brings no COMMIT_DONE of its own. SNAPSHOT_DONE
+works the same way for SNAPSHOT, cleared with 0x80.
 
 Power grid and IR drop
 ----------------------

@@ -9,6 +9,10 @@ clocks, modes and ports are fixed by the architecture plan. ``LANES`` is 6 in
 this implementation. The formulas below hold for 6 to 8 lanes, and the
 figures are given at 6.
 
+This is revision 2 of the block, which adds an interrupt at the end of a
+commit and at the end of a snapshot. Revision 1 differs only in the
+registers, as given under Registers, Revision 1.
+
 Ports
 -----
 
@@ -248,7 +252,7 @@ low, ``hrdata`` keeps showing the same register.
 ======= ============ ====== =========== =======================================
 Offset  Name         Access Reset       Content
 ======= ============ ====== =========== =======================================
-0x00    ID           RO     0x50530106  ``0x5053``, version 0x01, ``LANES`` (6)
+0x00    ID           RO     0x50530206  ``0x5053``, version 0x02, ``LANES`` (6)
 0x04    CONFIG       RW     0x00000260  staged configuration, fields below
 0x08    COMMIT       RW     0           write 1 to bit 0: commit; read bit 0: commit busy
 0x0C    APPLIED      RO     0x00000260  the committed configuration
@@ -261,13 +265,29 @@ Offset  Name         Access Reset       Content
 0x28    IRQ_ENABLE   RW     0           one enable for each event bit
 ======= ============ ====== =========== =======================================
 
+The ID register holds ``0x5053`` in bits [31:16], the version in bits
+[15:8] and ``LANES`` in bits [7:0], so it reads 0x50530206 at 6 lanes and
+0x50530208 at 8.
+
 CONFIG fields: bit 0 ``HEAD``, bits [2:1] ``COEF``, bits [7:4] ``DEFEXP``
 (reset 6), bits [15:8] ``GROUPS`` (reset 2). A write of 0 or 1 to ``GROUPS``
 stores 2. Other bits read as zero.
 
-IRQ_STATUS bits: 0 CRC failure, 1 RX overflow, 2 unmatched group, 3 dropped
-block, 4 partial block, 5 tag error. ``irq`` is high while any status bit
-and its enable are both set.
+IRQ_STATUS and IRQ_ENABLE have one bit for each event. Bits [31:8] read as
+zero and ignore writes, so IRQ_ENABLE written with all ones reads 0x000000FF.
+
+===== ================ ============================================
+Bit   Name             Set when
+===== ================ ============================================
+0     CRC_FAILURE      the CRC failure counter leaves zero
+1     RX_OVERFLOW      the RX overflow counter leaves zero
+2     UNMATCHED        the unmatched group counter leaves zero
+3     DROPPED          the dropped block counter leaves zero
+4     PARTIAL          the partial block counter leaves zero
+5     TAG_ERROR        the tag error counter leaves zero
+6     COMMIT_DONE      a commit that software started has ended
+7     SNAPSHOT_DONE    a snapshot that software started has ended
+===== ================ ============================================
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -299,11 +319,51 @@ snapshot or ``hresetn``.
 Interrupts
 ~~~~~~~~~~
 
-An IRQ_STATUS bit is set, within a few ``hclk`` cycles, when its counter
-leaves zero. The counters restart from zero at each snapshot, so a bit that
-software has cleared is set again by the first event after the next
-snapshot. Writing 1 to a bit clears it. When a setting and a clear meet in
-one cycle, the bit stays set.
+Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it alone.
+When a setting and a clear meet in one ``hclk`` cycle, the bit stays set.
+``irq`` is a register. It is high from the ``hclk`` cycle after any of bits
+0 to 7 is set together with its enable, and it falls one cycle after the
+last such pair has gone, whether by a clear or by a write to IRQ_ENABLE.
+
+Bits 0 to 5 follow the counters. Such a bit is set, within a few ``hclk``
+cycles, when its counter leaves zero. The counters restart from zero at each
+snapshot, so a bit that software has cleared is set again by the first event
+after the next snapshot.
+
+Bits 6 and 7 mark the end of a handshake that software started. A write of 1
+to bit 0 of COMMIT is accepted when COMMIT bit 0 reads 0 in the write's data
+phase, and it then copies CONFIG into APPLIED. COMMIT_DONE is set at the end
+of the first ``hclk`` cycle after an accepted write in which COMMIT bit 0
+reads 0 again. A read of COMMIT that returns 0 after the commit is
+therefore followed by an IRQ_STATUS that shows bit 6. SNAPSHOT_DONE follows
+the same rule with SNAPSHOT and is set as SNAPSHOT bit 0 falls at the end of
+a snapshot that an accepted write to SNAPSHOT started. Each accepted write
+sets its bit once. The following set nothing:
+
+* the core's own request for the committed configuration after
+  ``core_rst_n`` and at power-on. It runs the same handshake and COMMIT
+  reads busy meanwhile, but no write started it.
+* a write to COMMIT or SNAPSHOT while bit 0 reads 1. It is ignored, also
+  while the busy bit comes from the core's own request, and the handshake in
+  progress sets its bit at its end only if a write started it. A COMMIT
+  write while ``core_rst_n`` is held low is such a write, because the core
+  has already asked for the configuration.
+* a handshake cut by ``hresetn``, and a busy bit that the core still shows
+  for a few cycles after ``hresetn`` has been released.
+
+A core reset during a commit or a snapshot that software started does not
+cancel its completion. The bit is still set once, when bit 0 falls at the
+end of that handshake.
+
+Revision 1
+~~~~~~~~~~
+
+Revision 1 has no COMMIT_DONE or SNAPSHOT_DONE. Its ID holds version 0x01
+(0x50530106 at 6 lanes, 0x50530108 at 8), and bits 6 and 7 of IRQ_STATUS
+and IRQ_ENABLE read 0 and ignore writes, so IRQ_ENABLE written with all ones
+reads 0x0000003F. Everything else is as in revision 2. Software that enables
+every bit must check the version first (see the Organza-PSL integration
+notes, Software).
 
 Resets
 ------
@@ -333,6 +393,13 @@ Reset           Effect
                 until the hclk logic has left reset, so the first transfer
                 after the reset waits for it.
 =============== ================================================================
+
+No reset sets an IRQ_STATUS bit by itself. In a block without traffic and
+with IRQ_STATUS clear, IRQ_STATUS still reads 0 after each reset alone, after
+any of them together and after power-on, because the core's reload of the
+configuration sets nothing. ``core_rst_n`` and ``link_rst_n`` leave bits
+that are already set as they are. After ``hresetn`` alone, a counter that is
+still above zero sets its bit again.
 
 While ``link_rst_n`` is low, ``tx_data`` is all zeros, which is an invalid
 word. In scan shift and capture the reset synchronizers are bypassed. In
