@@ -4,11 +4,24 @@ include tools/tools.mk
 # Level: the 6-lane block organza_psl (the default) or the 8-lane derivative
 # organza_psl_x8, each from its own design file and in its own build folder.
 # The design file's defines (PSL_LANES) reach synthesis and equivalence.
+#
+# Revision 2 of each level (organza_psl_eco1, organza_psl_x8_eco1) is the
+# interrupt change, made as an ECO on that level's routed database (ECO_BASE
+# names the level's build folder) from a patched copy of the sources.
 LEVEL ?= organza_psl
 LEVELS := organza_psl organza_psl_x8
+ECO_LEVELS := organza_psl_eco1 organza_psl_x8_eco1
 ifeq ($(LEVEL),organza_psl)
 DESIGN_FILE := design.json
 LEVEL_BUILD := build
+else ifeq ($(LEVEL),organza_psl_eco1)
+DESIGN_FILE := eco/$(LEVEL).json
+LEVEL_BUILD := build/$(LEVEL)
+ECO_BASE := build
+else ifeq ($(LEVEL),organza_psl_x8_eco1)
+DESIGN_FILE := eco/$(LEVEL).json
+LEVEL_BUILD := build/$(LEVEL)
+ECO_BASE := build/organza_psl_x8
 else
 DESIGN_FILE := designs/$(LEVEL).json
 LEVEL_BUILD := build/$(LEVEL)
@@ -127,6 +140,7 @@ check-floorplan-negative: $(BUILD)/6_detail_place.def
 
 # Drawn large enough for the cells to show, then scaled down
 include flow/back_end.mk
+include eco/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
@@ -147,20 +161,33 @@ bumps: $(BACK_END)/10_eco.odb
 occ-sdf: $(BACK_END)/10_eco.odb
 	OCC_SDF_DIR=$(CURDIR)/$(LEVEL_BUILD)/occ_sdf tools/occ_sdf_sim.sh
 
+# Revision 2 starts from the routed database of revision 1 and adds the
+# proof of its netlist against the patched RTL, with its fault case.
 SIGNOFF_FLAGS ?=
-signoff-level: place back-end bumps
+ifdef ECO_BASE
+SIGNOFF_BUILD := $(NETLIST) $(BACK_END)/10_eco.gds eco-images
+SIGNOFF_EXTRA := equivalence-eco equivalence-eco-negative
+else
+SIGNOFF_BUILD := place back-end bumps
+SIGNOFF_EXTRA :=
+endif
+signoff-level: $(SIGNOFF_BUILD)
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) targets TARGETS_PLACED=$(BACK_END)/10_eco.def || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BACK_END)/10_eco.odb CHECK_BUILD=$(LEVEL_BUILD)/dft/final || status=1; \
 	$(MAKE) occ-sdf || status=1; \
+	for check in $(SIGNOFF_EXTRA); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# Both levels, one after the other
+# Both levels, then their revision 1 DEFs against the releases, then
+# revision 2 of both levels
 signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	$(MAKE) check-release-defs || status=1; \
+	for level in $(ECO_LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
 # The checks that CI runs, with a closing count

@@ -20,6 +20,8 @@ define run_stage
 	echo "$(2): $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/$(2).log
 endef
 
+# Revision 2 takes its routed database from eco/eco.mk
+ifndef ECO_BASE
 $(BACK_END)/6_detail_place.odb: $(PLACED_DB)
 	mkdir -p $(BACK_END)
 	cp $(PLACED_DB) $(BACK_END)/6_detail_place.odb
@@ -47,6 +49,7 @@ $(BACK_END)/9_final.gds: $(BACK_END)/9_final.odb $(STAMPS)/gds.md5
 $(BACK_END)/10_eco.odb: $(BACK_END)/9_final.odb $(STAMPS)/eco.md5
 	$(call run_stage,flow/eco.tcl,10_eco)
 	grep -E "^Timing|^ECO" $(BACK_END)/10_eco.log
+endif
 
 $(BACK_END)/10_eco.gds: $(BACK_END)/10_eco.odb $(STAMPS)/gds.md5
 	start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py $(BACK_END)/10_eco.def $@ > $(BACK_END)/10_eco_gds.log 2>&1 \
