@@ -1,3 +1,89 @@
+--- a/rtl/psl_ahb_regs.sv
++++ b/rtl/psl_ahb_regs.sv
+@@ -5,7 +5,8 @@
+ // APPLIED to the core by a four-phase request and acknowledge, and a high
+ // cfg_need from the core starts the same handshake without the copy. A snapshot
+ // fetches the core's counters by a second handshake, and a rising event flag
+-// sets its interrupt status bit.
++// sets its interrupt status bit. The end of a commit or snapshot that a write
++// started sets an interrupt status bit of its own.
+ module psl_ahb_regs #(
+   parameter int LANES = 6
+ ) (
+@@ -56,7 +57,7 @@
+   localparam logic [9:0] ADDR_IRQ_STATUS = 10'h009;
+   localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h00A;
+ 
+-  localparam logic [31:0] ID_VALUE = {16'h5053, 8'h01, 8'(LANES)};
++  localparam logic [31:0] ID_VALUE = {16'h5053, 8'h02, 8'(LANES)};
+ 
+   // {groups, defexp, coef, head}, reset GROUPS 2 and DEFEXP 6
+   localparam logic [14:0] CONFIG_RESET = {8'd2, 4'd6, 2'd0, 1'b0};
+@@ -168,16 +169,38 @@
+     end
+   end
+ 
++  // completions
++  // The core's own reload after core_rst_n runs the same handshake as a
++  // commit, so a flop remembers that the handshake in progress was started by
++  // an accepted write, and only such a handshake completes.
++  logic commit_owned;
++  logic snap_owned;
++  logic commit_done;
++  logic snap_done;
++
++  assign commit_done = commit_owned & !commit_busy;
++  assign snap_done   = snap_owned & !snap_busy;
++
++  always_ff @(posedge hclk) begin
++    if (!hrst_n) begin
++      commit_owned <= 1'b0;
++      snap_owned   <= 1'b0;
++    end else begin
++      commit_owned <= (!commit_busy & write_commit) | (commit_owned & commit_busy);
++      snap_owned   <= (!snap_busy & write_snapshot) | (snap_owned & snap_busy);
++    end
++  end
++
+   // interrupts
+   // A set in the same cycle as a write-one-to-clear wins.
+   logic [5:0] events_q;
+-  logic [5:0] status_q;
+-  logic [5:0] enable_q;
+-  logic [5:0] status_clear;
+-  logic [5:0] status_set;
++  logic [7:0] status_q;
++  logic [7:0] enable_q;
++  logic [7:0] status_clear;
++  logic [7:0] status_set;
+ 
+-  assign status_clear = write_status ? hwdata[5:0] : 6'd0;
+-  assign status_set   = events_sync & ~events_q;
++  assign status_clear = write_status ? hwdata[7:0] : 8'd0;
++  assign status_set   = {snap_done, commit_done, events_sync & ~events_q};
+ 
+   always_ff @(posedge hclk) begin
+     if (!hrst_n) begin
+@@ -189,7 +212,7 @@
+       events_q <= events_sync;
+       status_q <= (status_q & ~status_clear) | status_set;
+       if (write_enable) begin
+-        enable_q <= hwdata[5:0];
++        enable_q <= hwdata[7:0];
+       end
+       irq <= |(status_q & enable_q);
+     end
+@@ -207,8 +230,8 @@
+       ADDR_ERRORS:     hrdata = counters_q[63:32];
+       ADDR_MATCHING:   hrdata = counters_q[95:64];
+       ADDR_LOCAL:      hrdata = counters_q[127:96];
+-      ADDR_IRQ_STATUS: hrdata = {26'd0, status_q};
+-      ADDR_IRQ_ENABLE: hrdata = {26'd0, enable_q};
++      ADDR_IRQ_STATUS: hrdata = {24'd0, status_q};
++      ADDR_IRQ_ENABLE: hrdata = {24'd0, enable_q};
+       default:         hrdata = 32'd0;
+     endcase
+   end
 --- a/tb/psl_tb_pkg.sv
 +++ b/tb/psl_tb_pkg.sv
 @@ -12,7 +12,7 @@
