@@ -279,3 +279,119 @@ The mutant on ``place_base == 6`` in the packer, once set aside because a
 group header never started at ring unit 6 with 100-unit groups, is reached at
 6 lanes. A group header starts there in frames of 7 or more groups, and the
 ``link`` run catches it.
+
+Revision 2
+----------
+
+Revision 2 adds COMMIT_DONE and SNAPSHOT_DONE (IRQ_STATUS and IRQ_ENABLE
+bits 6 and 7) and moves the ID to version 0x02. The frozen testbench stays as
+it is, and ``eco/revision2.patch`` changes its copy in ``build/eco1/src``
+together with the RTL. The new cases were written from the interface
+specification (Registers, Interrupts) before the RTL was read. They form the
+test ``irqdone`` of the top-level testbench, and ``tests/unit/regs`` has the
+same cases against the two register blocks alone. A run may chain tests
+(``+test=regs,irqdone``), so that the design files of both revision 2 levels
+keep twelve runs and ``irqdone`` runs after ``regs``.
+
+================================ ========================================================
+Case                             How ``irqdone`` checks it
+================================ ========================================================
+Each event once                  A commit and a snapshot each set their bit, a write of 1
+                                 clears it, and 400 ns later it is still clear.
+Busy bit and status              Reads of COMMIT (or SNAPSHOT) and IRQ_STATUS alternate
+                                 in consecutive cycles over the end of the handshake. The
+                                 bit shows in exactly the read after the first busy read
+                                 of 0.
+Set against clear                A clear of bit 6 (or 7) is swept over the end of the
+                                 handshake one cycle at a time. The bit must survive
+                                 exactly when the busy bit read 1 in the cycle before the
+                                 clear, and at least one clear must meet the setting.
+Enables and ``irq``              Back-to-back reads of IRQ_STATUS: ``irq`` in each cycle
+                                 is the OR of the status and enables of the cycle before,
+                                 and it falls in the second cycle after the clear.
+IRQ_ENABLE all ones              Reads 0x000000FF. After a commit ``irq`` stays high
+                                 through a clear of bits 0 to 5 and falls with bit 6
+                                 (the design review, row 24).
+Resets                           IRQ_STATUS and ``irq`` stay 0 after all resets together
+                                 and after each of the seven combinations of
+                                 ``core_rst_n``, ``link_rst_n`` and ``hresetn``.
+COMMIT in a held core reset      Reads busy, is ignored, APPLIED keeps the last commit and
+                                 the reload sets nothing (the design review, row 23).
+``hresetn`` in a handshake       Ten points of a commit and of a snapshot, nothing set.
+Core reset in a handshake        Six points of a commit and of a snapshot, the bit set
+                                 once.
+Writes while busy                A second COMMIT write and two more SNAPSHOT writes in the
+                                 cycles after the first: one completion each.
+Commit in traffic                Bit 6 once, and the run's end check below.
+ID                               0x50530206 at 6 lanes and 0x50530208 at 8.
+================================ ========================================================
+
+Some checks of revision 1 change with it. The expected ID comes from the
+testbench package, version 0x02. At the end of every run that compares its
+counters exactly, IRQ_STATUS must hold bit 6 if a commit has ended since the
+last clear and bit 7 for the snapshot just taken, and all eight bits are then
+cleared one at a time. The unit testbench expects 0x000000FF from
+IRQ_ENABLE written with all ones, and its ``irq`` monitor covers all eight
+bits. It also holds the core clock while ``hresetn`` is low, so that the
+core's acknowledge is still high after the release, and checks that this
+busy tail, and a write that it makes the block ignore, set nothing. The
+top-level testbench cannot make that tail, because a 64 ns ``hresetn`` with
+the clocks running outlasts the acknowledge.
+
+Against the frozen RTL the new cases fail as they should. Built with the
+patched testbench and the frozen RTL, ``+test=irqdone`` ends with
+``errors: 70``, among them the ID (0x50530106), IRQ_ENABLE reading
+0x0000003F, no bit 6 or 7 after any commit or snapshot, ``irq`` low with all
+enables, and no setting met by a clear. The frozen RTL sets nothing at all, so
+the cases that expect no bit pass there. They were tried on a copy of the
+patched RTL in which bit 6 is set at every fall of COMMIT bit 0, as in the
+design review, row 23. It fails at power-on, after every reset combination
+with ``core_rst_n``, after the COMMIT write in a held core reset and after
+each core reset in a snapshot. Ten more hand-made changes of the new logic
+(a clear that wins, ``irq`` or the enables or the clear over bits 0 to 5,
+a sticky ownership flop, a write while busy taken as a start, SNAPSHOT_DONE
+from the commit's flop, and either bit set when the request falls instead of
+the busy bit) each fail ``+test=regs,irqdone`` and the unit testbench, except
+that a SNAPSHOT write taken as a start while busy shows only in the unit
+testbench's busy tail.
+
+The revision 2 runs, both lane counts, from the project's root after
+``make eco-sources``:
+
+.. code-block:: sh
+
+   signoff run signoff/organza_psl_eco1.toml -j 6 --out build/h_fn3/eco1_fn --only lock,design,bench
+   signoff run signoff/organza_psl_x8_eco1.toml -j 6 --out build/h_fn3/x8eco1_fn --only lock,design,bench
+   signoff run signoff/organza_psl_eco1.toml -j 6 --out build/h_fn3/eco1_mc --only mutants,coverage
+
+The first two pass lock, design (14 of 14 items, 12 runs) and bench (18 of
+18 items) with
+the throughput and latency of revision 1, 6.6355 and 8.8474 G sums/s and
+28.160 ns. The twelve runs take 3.2 s of simulator time at 6 lanes and 4.0 s
+at 8.
+
+===== =================================== ========== ========== ========= =========
+Lanes Run                                 Mutants    Control    Lines     Branches
+===== =================================== ========== ========== ========= =========
+6     ``build/h_fn3/eco1_mc``             29 of 30   19 of 20   99.64 %   98.77 %
+===== =================================== ========== ========== ========= =========
+
+The two survivors are those of revision 1 that no test can catch, the
+test-mode bypass of the core reset synchronizer and the slot pick at a frame
+end in the packer (see Mutants). Two of the 50 drawn mutants lie in the
+register block, and ``+test=regs,irqdone`` catches both. The missed lines
+and branches are those of revision 1, and ``psl_ahb_regs`` has none.
+
+The unit testbench runs on the patched copy, whose ``run.sh`` reads the RTL
+beside it and takes the simulator's wrapper from ``TOOLS_DIR``:
+
+.. code-block:: sh
+
+   BUILD_DIR=$PWD/build/h_fn3/unit TOOLS_DIR=$PWD/tools sh build/eco1/src/tests/unit/regs/run.sh
+
+It passes in Verilator and in the simulator. With ``RTL_DIR=$PWD/rtl``, the
+frozen RTL, and ``BUILD_DIR=$PWD/build/h_fn3/unit_frozen`` it fails in both
+with 83 errors.
+
+Not yet run for revision 2: the mutants and coverage at 8 lanes, a second
+mutant draw, and the gate-level runs on the ECO'd netlists.
