@@ -17,7 +17,9 @@ CHAIN_SPREAD_MAX = 5.0
 # sizing rule set LANES, and the design plan corrects each level's planned
 # size to its measured count and holds it within 5%.
 PLACED_ESTIMATE = 50000
-PLACED_PLANNED = {"organza_psl": 70400, "organza_psl_x8": 81200}
+# Revision 2 of each level adds about 60 cells and keeps its planned size.
+PLACED_PLANNED = {"organza_psl": 70400, "organza_psl_x8": 81200,
+                  "organza_psl_eco1": 70400, "organza_psl_x8_eco1": 81200}
 PLACED_TOLERANCE = 5.0
 
 # Cells that carry no logic. Fill and decap are left out of the placed
