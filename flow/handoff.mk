@@ -21,9 +21,21 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(HANDOFF_NAME)_$(mode
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_NAME)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_TYPICAL) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
 
-.PHONY: handoff handoff-source handoff-compare handoff-compare-negative handoff-check handoff-check-negative
+HANDOFF_TARGETS := handoff handoff-source handoff-compare handoff-compare-negative handoff-check handoff-check-negative
+.PHONY: $(HANDOFF_TARGETS) $(addsuffix -level,$(HANDOFF_TARGETS))
 
-handoff: $(HANDOFF)/README.txt
+# Without a level the hand-off is that of the product, revision 2 of both
+# levels. A level given on the command line (LEVEL=organza_psl) is taken
+# alone.
+ifeq ($(origin LEVEL),file)
+HANDOFF_LEVELS := $(ECO_LEVELS)
+else
+HANDOFF_LEVELS := $(LEVEL)
+endif
+$(HANDOFF_TARGETS):
+	for level in $(HANDOFF_LEVELS); do $(MAKE) $@-level LEVEL=$$level || exit 1; done
+
+handoff-level: $(HANDOFF)/README.txt
 
 # Copy of the routed block
 # The views read a copy, so that a back-end run that rewrites the back-end
@@ -37,7 +49,7 @@ $(HANDOFF_SOURCE_FILES):
 	  echo "$(BACK_END)/10_eco.gds is older than its database: run make eco-gds first" >&2; exit 1; fi
 	cp $(BACK_END)/$(notdir $@) $@
 
-handoff-source:
+handoff-source-level:
 	rm -f $(HANDOFF_SOURCE_FILES)
 	$(MAKE) $(HANDOFF_SOURCE_FILES)
 
@@ -133,7 +145,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_com
 
 HANDOFF_COMPARE_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach kind,own handoff,$(foreach corner,ss ff,$(HANDOFF_COMPARE)/$(mode)_$(kind)_$(corner).tsv)))
 
-handoff-compare: $(HANDOFF_COMPARE_RUNS)
+handoff-compare-level: $(HANDOFF_COMPARE_RUNS)
 	COMPARE_STEP=summary COMPARE_DIR=$(HANDOFF_COMPARE) COMPARE_MODES="$(HANDOFF_MODES)" \
 	  COMPARE_SDCS="$(HANDOFF_SDC)" COMPARE_SIGNOFF=$(HANDOFF_SIGNOFF) COMPARE_TABLES=$(HANDOFF_WORK)/handoff_compare.rst \
 	  tclsh scripts/handoff_compare.tcl
@@ -141,7 +153,7 @@ handoff-compare: $(HANDOFF_COMPARE_RUNS)
 # The comparison must fail on a functional SDC whose TX budget is 842 ps in
 # place of 832
 HANDOFF_FAULT := $(HANDOFF_WORK)/compare_fault
-handoff-compare-negative: $(HANDOFF_COMPARE)/func_own_ss.tsv $(HANDOFF)/$(HANDOFF_NAME)_func.sdc
+handoff-compare-negative-level: $(HANDOFF_COMPARE)/func_own_ss.tsv $(HANDOFF)/$(HANDOFF_NAME)_func.sdc
 	mkdir -p $(HANDOFF_FAULT)
 	sed -E '/^set_output_delay 832\.0000 .*tx_data/s/^set_output_delay 832\.0000/set_output_delay 842.0000/' \
 	  $(HANDOFF)/$(HANDOFF_NAME)_func.sdc > $(HANDOFF_FAULT)/$(HANDOFF_NAME)_func.sdc
@@ -167,7 +179,7 @@ HANDOFF_SCAN_DEF := $(HANDOFF)/$(HANDOFF_NAME)_scan.def
 HANDOFF_SCAN_CHECK = python3 tests/handoff/scan_def_check.py $(1) $(HANDOFF)/$(HANDOFF_NAME).v > $(2) 2>&1
 HANDOFF_SCAN_VIEWS := $(HANDOFF_SCAN_DEF) $(HANDOFF)/$(HANDOFF_NAME).v tests/handoff/scan_def_check.py
 
-handoff-check: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
+handoff-check-level: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
 	for mode in func shift; do \
@@ -181,7 +193,7 @@ handoff-check: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
 # the shift model given as the functional one, and on a scan DEF with the
 # second and third flop of chain 0 swapped. The moved pin takes the top edge
 # from the LEF's SIZE line.
-handoff-check-negative: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
+handoff-check-negative-level: $(HANDOFF_CHECK_VIEWS) $(HANDOFF_SCAN_VIEWS)
 	mkdir -p $(HANDOFF_CHECK)
 	awk '/^  SIZE /{top = $$4} /^  PIN rx_data\[0\]$$/{moved = 1} \
 	  moved && /^ *RECT /{$$0 = sprintf("        RECT  20 %.3f 20.024 %.3f ;", top - 0.084, top); moved = 0} {print}' \

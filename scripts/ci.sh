@@ -40,6 +40,12 @@ check signoff_function signoff run signoff/organza_psl.toml -j 8 --out build/ci/
 check signoff_x8_function signoff run signoff/organza_psl_x8.toml -j 8 --out build/ci/signoff_x8_function \
   --only lock,design,bench
 
+# revision 2: the patch applies to a copy of the sources, and the lock,
+# design and bench of the patched 6-lane block pass
+check eco_sources make eco-sources
+check signoff_eco1_function signoff run signoff/organza_psl_eco1.toml -j 8 --out build/ci/signoff_eco1_function \
+  --only lock,design,bench
+
 # the flow through global placement, its equivalence check and the early sign-off
 check flow make ci-flow
 check equivalence make equivalence
