@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-a second time later, and once more for the 8-lane derivative
-``organza_psl_x8``. Each reviewer worked concrete cases through the plan and
+a second time later, once more for the 8-lane derivative ``organza_psl_x8``,
+and again for the first functional change, the commit and snapshot
+interrupts of revision 2. Each reviewer worked concrete cases through the plan and
 recomputed its budgets. The table keeps every fault that was shown with a
 failing case, the fix that went into the plan, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument. Where a row says
@@ -273,3 +274,51 @@ Review of the derivative
      - minor
      - Corrected in the plan.
      - The derivative's floorplan record (``runs/eight_lanes.rst``).
+
+Review of the first functional change
+-------------------------------------
+
+Revision 2 adds COMMIT_DONE and SNAPSHOT_DONE to IRQ_STATUS and IRQ_ENABLE
+(see the interface specification, Interrupts). Its bench runs come from the
+design files of both revision 2 levels, which run the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - COMMIT bit 0 also reads busy while the core asks for its
+       configuration after ``core_rst_n`` and at power-on, so a bit set at
+       every fall of the busy bit is set by the core's own reload. At
+       power-on IRQ_STATUS reads 0x40 about 12 ``hclk`` cycles after the
+       release, with no write. With the core held in reset, a COMMIT write
+       is ignored as busy, the reload then ends and sets COMMIT_DONE, and
+       the driver takes it for the end of its own commit while the core
+       runs the old configuration.
+     - serious
+     - COMMIT_DONE is set only at the end of a handshake that an accepted
+       COMMIT write started. One flop marks it. The flop is set when APPLIED
+       takes CONFIG, cleared at the fall of the busy bit and reset by
+       ``hresetn``. The interface specification states that a reload sets
+       nothing.
+     - Bench run ``regs,irqdone``: IRQ_STATUS reads 0 after every reset,
+       alone and together, a COMMIT write while the core is held in reset
+       sets nothing, and a commit in traffic sets bit 6 once. The register
+       unit testbench. The proof of the routed revision 2 netlist against
+       the patched RTL and the gate-level bench on that netlist, in the
+       whole sign-off of each revision 2 level.
+   * - 24
+     - Revision 1 ignores IRQ_ENABLE bits 6 and 7. A driver written for it
+       that enables every bit (0xFFFFFFFF) and clears only bits 0 to 5 sees
+       ``irq`` stuck high on revision 2 once COMMIT_DONE is set.
+     - minor
+     - The interface specification and the integration notes tell software
+       to write 0 to bits 6 and 7 unless the ID's version is 0x02.
+     - Bench run ``regs,irqdone``: IRQ_ENABLE written with all ones, a
+       commit, and ``irq`` following bit 6. The integration notes,
+       Software.

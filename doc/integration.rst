@@ -46,14 +46,21 @@ outlines above, not ones scaled from the estimate.
 Views
 -----
 
-``make handoff`` writes the views from the final routed database into
-``build/handoff``, with a README that lists each file and its checksum.
-The record of the hand-off views in runs/ gives the slack comparison of the
-stand-alone SDCs of the 6-lane block. For the derivative,
-``make handoff LEVEL=organza_psl_x8`` writes the views into
-``build/organza_psl_x8/handoff``. Its files are named ``organza_psl_x8.*``
-(for example ``organza_psl_x8.lef`` and ``organza_psl_x8_func_ss.lib``),
-while the cell inside them is ``organza_psl``, the RTL top, at both levels.
+``make handoff`` writes the views from a level's final routed database,
+with a README that lists each file and its checksum. Without a level it
+writes revision 2 of both levels, the product of release 1.2. The views of
+``organza_psl_eco1`` go into ``build/organza_psl_eco1/handoff`` and those of
+``organza_psl_x8_eco1`` into ``build/organza_psl_x8_eco1/handoff``. Their
+files are named after the level (for example ``organza_psl_eco1.lef`` and
+``organza_psl_x8_eco1_func_ss.lib``), while the cell inside them is
+``organza_psl``, the RTL top, at every level and revision. Revision 2 has
+the outline and pins of revision 1 of its level and 57 more cells (51 gates
+and 6 scan flops). ``make handoff LEVEL=organza_psl`` still writes the
+revision 1 views of the 6-lane block into ``build/handoff`` as
+``organza_psl.*``, and ``LEVEL=organza_psl_x8`` those of the derivative
+into ``build/organza_psl_x8/handoff`` as ``organza_psl_x8.*``. The record of
+the hand-off views in runs/ gives the slack comparison of the stand-alone
+SDCs of revision 1 of the 6-lane block.
 
 ========================= ==================================================
 View                      Content
@@ -81,7 +88,10 @@ sign-off's within 7 ps outside the ``scan_clk`` rows of ``shift`` (see
 below). The timing models carry no
 input drivers, so the chip's timing adds its own. ``make handoff-check``
 places the block from its LEF in a small top and times one path through
-each port group against its budget.
+each port group against its budget. It also traces every scan chain of the
+hand-off netlist from its ``scan_in`` port and compares the end ports, the
+flops and the lockup latches, one by one and in order, with the SCANCHAINS
+section of the scan DEF.
 
 Two limits of the views are known. The router's extraction in the SPEF reads
 4 to 7 ps less setup slack than the sign-off's extraction on the link and
@@ -495,5 +505,5 @@ Open items
   leaves the core and link registers on ``scan_clk`` and the shift port
   budgets untimed, as described under Views. The shift model is complete,
   and the block's sign-off times those registers.
-- The scan DEF matches the chain table by count. No test tool has read it
-  yet.
+- The hand-off check holds the scan DEF to the chains traced in the
+  netlist, but no test tool has read it yet.

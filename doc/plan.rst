@@ -474,3 +474,73 @@ workload's activity. The derivative's whole sign-off
 (``runs/signoff_eight_lanes.rst``) measured 172.8 mW at the workload,
 132.1 mW of it in the macros, and a static drop of 1.69% on the worse rail.
 At 6 lanes the closing sign-off run measured 146.2 mW and 1.24%.
+
+Revision 2: commit and snapshot interrupts
+------------------------------------------
+
+Revision 2 lets software wait on ``irq`` for the end of a commit or a
+snapshot instead of polling COMMIT or SNAPSHOT. It adds COMMIT_DONE and
+SNAPSHOT_DONE as bits 6 and 7 of IRQ_STATUS and IRQ_ENABLE and moves the ID
+to version 0x02. Each bit is set at the end of a handshake that an accepted
+write started, and one flop a bit remembers that write, because the core's
+own reload after a core reset runs the same handshake and must set nothing.
+The rules are in the Organza-PSL interface specification, Registers. Both
+events are in the hclk domain, so no crossing is added, and the clocks,
+modes, ports, budgets, macros and every other register stay as they are.
+
+Both levels were signed off and released before the change, so it is made
+as an ECO on the routed database of each, not by a new layout. The change
+needs 51 gates and 6 scan flops in the register block. They are placed in
+free sites beside the AHB registers on the north side. No cell of the
+released layout is moved, removed or resized, and the pins, their order and
+the outline are kept. Each new cell starts at the mean place of the cells it
+connects to and is legalized with every standing cell locked. Fill is taken
+out and put back, and its names follow their sites, so the fill changes only
+where the new cells went. The six flops join the nearest chain, chain 15,
+between two AHB registers on hclk. Both neighbours are on the same clock
+tree, so no lockup latch is needed. Only the nets that gained or lost a pin
+are routed again.
+
+The new nets are repaired in ``func``, ``shift`` and ``capture`` at SS and
+FF with the standing cells marked dont_touch. Hold repair is limited to
+endpoints that miss its 3 ps margin. Without that limit it pads revision 1
+endpoints that meet hold narrowly, which in a first try rerouted nets that
+the change does not touch. The ECO round of revision 1 is not run on
+revision 2 for the same reason.
+
+The frozen RTL, testbench, tests and flow scripts are not edited.
+``eco/revision2.patch`` changes ``rtl/psl_ahb_regs.sv``, the testbench and
+the register unit test, and ``make eco-sources`` applies it to a copy in ``build/eco1/src``. The
+revision 2 levels are ``organza_psl_eco1`` and ``organza_psl_x8_eco1``
+(``make LEVEL=organza_psl_eco1``), built in ``build/organza_psl_eco1`` and
+``build/organza_psl_x8_eco1``. Their stage ``eco/functional.tcl`` reads a
+copy of the level's revision 1 final database and writes the new final
+database, and the GDS follows as for revision 1. Each revision 2 level has a
+sign-off configuration of the same name. It includes that level's locked
+limits, so the bars are those of revision 1, compares the layout with the
+synthesized patched RTL, and holds the layout to the revision 1 final DEF in a frozen
+table that keeps placement, pins, pin order and outline. Its goals bound the
+size of the change:
+
+================ ============ ================================================
+Figure           Goal         Reason
+================ ============ ================================================
+Cells moved      0            standing cells are locked
+Cells removed    0            nothing of revision 1 is taken out
+Cells added      57 to 65     51 gates and 6 flops, and up to 8 repair buffers
+Nets rerouted    100 or fewer the new nets and the nets that gain or lose a pin
+================ ============ ================================================
+
+The ECO stage's log of each level (``be/10_eco.log`` in
+``build/organza_psl_eco1`` and ``build/organza_psl_x8_eco1``) counts 57
+cells added and 84 nets rerouted at both levels, and the router reported no
+violation. The 57 cells keep each level well within 5% of its planned
+size. The chains grew to 700 to 707 flops at 6 lanes and 794 to 801 at
+8, within 1% of each other. The slack of ``core_clk`` and ``link_clk`` did
+not change, and the worst hclk setup slack at SS stays above 1.1 ns at both
+levels. The release notes of release 1.2 give the figures.
+
+Revision 1 stays buildable from the frozen files. ``make signoff`` rebuilds
+and signs off revision 1 of both levels, checks their final DEFs against the
+checksums of releases 1.0 and 1.1 (``make check-release-defs``, with
+``eco/release_defs.md5``), and then signs off revision 2 of both levels.

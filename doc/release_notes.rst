@@ -1,3 +1,99 @@
+Organza-PSL release 1.2
+=======================
+
+Release 1.2 is revision 2 of both levels, ``organza_psl_eco1`` at 6 lanes
+and ``organza_psl_x8_eco1`` at 8. Revision 2 adds two interrupt events,
+COMMIT_DONE and SNAPSHOT_DONE, as bits 6 and 7 of IRQ_STATUS and IRQ_ENABLE.
+Each is set at the end of a commit or a snapshot that a software write
+started, never by the core's own reload after a core reset. The ID reads
+0x50530206 at 6 lanes and 0x50530208 at 8. A driver written for revision 1
+must write 0 to IRQ_ENABLE bits 6 and 7 unless the ID's version is 0x02, as
+the integration notes give under Software.
+
+Release build: see ``runs/release_1_2.rst``.
+
+What changed
+------------
+
+- The interrupts, in the AHB register block only (``rtl/psl_ahb_regs.sv``).
+  The RTL and testbench changes are ``eco/revision2.patch``, which
+  ``make eco-sources`` applies to a copy in ``build/eco1/src``. The frozen
+  RTL, testbench, tests and flow scripts are unchanged.
+- Revision 2 is an ECO on the routed databases of releases 1.0 and 1.1.
+  The ECO stage adds 51 gates and 6 scan flops in free sites beside the AHB
+  registers, with every standing cell locked, joins the flops to chain 15
+  on hclk, repairs the new nets in every mode at SS and FF, and reroutes
+  only the nets that gained or lost a pin. Each revision 2 level has its
+  own sign-off configuration with the level's locked limits, a frozen table
+  against the revision 1 final DEF and goals on the size of the change.
+- The routed revision 2 netlist is proven equal to the patched RTL, and the
+  same proof must fail on a copy in which the ECO gate of ID bit 9 is an
+  AND.
+- ``make signoff`` signs off revision 1 of both levels, holds their final
+  DEFs to the checksums of releases 1.0 and 1.1, and then signs off
+  revision 2 of both levels.
+- ``make handoff`` without a level writes the revision 2 views of both
+  levels (``organza_psl_eco1.*`` and ``organza_psl_x8_eco1.*``).
+  ``LEVEL=organza_psl`` or ``LEVEL=organza_psl_x8`` still gives revision 1.
+- The hand-off check traces every scan chain in the hand-off netlist and
+  compares its end ports, flops and lockup latches, in order, with the
+  scan DEF. A DEF with two flops of chain 0 swapped must fail it.
+- The record of the release build includes the lock check of each level.
+  In release 1.1 the lock check gave N/A in the clean clone and was run
+  separately in the working checkout.
+
+What did not change
+-------------------
+
+The ports, pins and their order, the outlines, the clocks and modes, the
+port timing budgets, the floorplans and the macros are those of releases
+1.0 and 1.1, and so is the link format. Revision 1 of each level is still
+built from the frozen files, and its final DEF is held to the checksum of
+its release. The bench gives the throughput and latency of revision 1 at
+both levels (6.6355 and 8.8474 G sums/s, 28.160 ns, in the revision 2 runs
+of the test plan).
+
+Figures of the ECO
+------------------
+
+The layout figures are from the ECO stage's log of each level
+(``be/10_eco.log`` in ``build/organza_psl_eco1`` and
+``build/organza_psl_x8_eco1``). The proof is ``make equivalence-eco`` and
+``make equivalence-eco-negative`` with ``LEVEL=organza_psl_eco1``, and the
+mutants and coverage are from the revision 2 runs of the test plan.
+
+======================================= ====================== ======================
+Figure                                  ``organza_psl_eco1``   ``organza_psl_x8_eco1``
+======================================= ====================== ======================
+Cells added (gates and scan flops)      57 (51, 6)             57 (51, 6)
+Nets rerouted                           84                     84
+Routing violations                      0                      0
+Scan chains, shortest to longest        700 to 707 (0.99%)     794 to 801 (0.87%)
+hclk setup slack at SS (before, after)  1176.4, 1163.9 ps      1231.9, 1196.3 ps
+hclk hold slack at FF (before, after)   21.5, 21.5 ps          22.2, 20.4 ps
+Routed netlist against patched RTL      equivalent             in the release build
+Fault case (ID bit 9 gate an AND)       found at ``hrdata[9]`` in the release build
+Mutants caught, all and control         29 of 30, 19 of 20     in the release build
+Coverage, lines and branches            99.64%, 98.77%         in the release build
+======================================= ====================== ======================
+
+No cell of revision 1 is moved, removed or resized, because the ECO stage
+locks every standing cell and marks it dont_touch. The slack of
+``core_clk`` and ``link_clk`` is the same before and after the ECO at both
+levels. The sign-off's own figures for revision 2, its count of changed
+cells and nets among them, are in the record of the release build.
+
+Open items
+----------
+
+- The SRAM and register-file views are typical-only, so timing through the
+  macros and the power figures are estimates, derated by 10% in timing.
+- A flat run of either block in the timer with the kit's clock-gate views
+  leaves the core and link registers on ``scan_clk`` and the shift port
+  budgets untimed. The shift model and the block's sign-off time them.
+- The hand-off check holds the scan DEF to the chains traced in the
+  netlist, but no test tool has read it yet.
+
 Organza-PSL release 1.1
 =======================
 

@@ -14,6 +14,19 @@ organza_psl,setup_slack_ns,0.04182
 organza_psl,synth_cells,55155
 organza_psl,timed_endpoints,74004
 organza_psl,wire_length_um,551965
+organza_psl_eco1,cell_area_um2,9339.03
+organza_psl_eco1,core_area_um2,42552.1
+organza_psl_eco1,die_area_um2,43472.7
+organza_psl_eco1,excepted_endpoints,6214
+organza_psl_eco1,exceptions,19
+organza_psl_eco1,hold_slack_ns,0.007331
+organza_psl_eco1,max_delays_ns,0.904
+organza_psl_eco1,period_ns,0.904224
+organza_psl_eco1,power_mw,146.082
+organza_psl_eco1,setup_slack_ns,0.041821
+organza_psl_eco1,synth_cells,55337
+organza_psl_eco1,timed_endpoints,74040
+organza_psl_eco1,wire_length_um,552924
 organza_psl_x8,bench_latency_ns,28.16
 organza_psl_x8,bench_throughput_gsps,8.8474
 organza_psl_x8,cell_area_um2,10720.8
