@@ -14,6 +14,8 @@ organza_psl,setup_slack_ns,0.04182
 organza_psl,synth_cells,55155
 organza_psl,timed_endpoints,74004
 organza_psl,wire_length_um,551965
+organza_psl_eco1,bench_latency_ns,28.16
+organza_psl_eco1,bench_throughput_gsps,6.6355
 organza_psl_eco1,cell_area_um2,9339.03
 organza_psl_eco1,core_area_um2,42552.1
 organza_psl_eco1,die_area_um2,43472.7
@@ -42,3 +44,18 @@ organza_psl_x8,setup_slack_ns,0.035792
 organza_psl_x8,synth_cells,62372
 organza_psl_x8,timed_endpoints,84342
 organza_psl_x8,wire_length_um,693362
+organza_psl_x8_eco1,bench_latency_ns,28.16
+organza_psl_x8_eco1,bench_throughput_gsps,8.8474
+organza_psl_x8_eco1,cell_area_um2,10727.2
+organza_psl_x8_eco1,core_area_um2,53301.7
+organza_psl_x8_eco1,die_area_um2,54331.4
+organza_psl_x8_eco1,excepted_endpoints,6162
+organza_psl_x8_eco1,exceptions,19
+organza_psl_x8_eco1,hold_slack_ns,0.007034
+organza_psl_x8_eco1,max_delays_ns,0.904
+organza_psl_x8_eco1,period_ns,0.904224
+organza_psl_x8_eco1,power_mw,172.716
+organza_psl_x8_eco1,setup_slack_ns,0.0356
+organza_psl_x8_eco1,synth_cells,63141
+organza_psl_x8_eco1,timed_endpoints,84378
+organza_psl_x8_eco1,wire_length_um,693974
