@@ -45,6 +45,10 @@ release_1_1     whole        +41.8    +113.1   0     +7.3   0        0     9,333
 release_1_1     whole        +35.8    +88.1    0     +7.0   0        0     10,721
 (x8)            sign-off,
                 release
+eco_revision2   ECO, whole   +41.8    n/a      0     +7.3   0        0     9,339
+                sign-off
+eco_revision2   ECO, whole   +35.6    n/a      0     +7.0   0        0     10,727
+(x8)            sign-off
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -79,3 +83,7 @@ Records
 - ``release_1_1.rst``: the release build of both levels from a clean
   checkout, with the release bars: SIGNOFF PASS at both, and their hand-off
   views.
+- ``eco_revision2.rst``: revision 2, the interrupt change as an ECO on the
+  routed databases of releases 1.0 and 1.1: cells and nets changed, slack
+  before and after, the new flops' chain positions and pictures of the ECO
+  region. The link_clk WNS of these rows was not taken from the runs.
