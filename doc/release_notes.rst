@@ -58,30 +58,32 @@ Figures of the ECO
 
 The layout figures are from the ECO stage's log of each level
 (``be/10_eco.log`` in ``build/organza_psl_eco1`` and
-``build/organza_psl_x8_eco1``). The proof is ``make equivalence-eco`` and
-``make equivalence-eco-negative`` with ``LEVEL=organza_psl_eco1``, and the
-mutants and coverage are from the revision 2 runs of the test plan.
+``build/organza_psl_x8_eco1``) and from the sign-off runs of the run record
+(``runs/eco_revision2.rst``). The proof is ``make equivalence-eco`` and
+``make equivalence-eco-negative`` at each level. The 6-lane mutants and
+coverage are from the revision 2 runs of the test plan, the 8-lane ones
+from the derivative's whole sign-off of revision 2.
 
 ======================================= ====================== ======================
 Figure                                  ``organza_psl_eco1``   ``organza_psl_x8_eco1``
 ======================================= ====================== ======================
 Cells added (gates and scan flops)      57 (51, 6)             57 (51, 6)
-Nets rerouted                           84                     84
+Nets rerouted (stage, sign-off count)   84, 89                 84, 86
 Routing violations                      0                      0
 Scan chains, shortest to longest        700 to 707 (0.99%)     794 to 801 (0.87%)
 hclk setup slack at SS (before, after)  1176.4, 1163.9 ps      1231.9, 1196.3 ps
 hclk hold slack at FF (before, after)   21.5, 21.5 ps          22.2, 20.4 ps
-Routed netlist against patched RTL      equivalent             in the release build
-Fault case (ID bit 9 gate an AND)       found at ``hrdata[9]`` in the release build
-Mutants caught, all and control         29 of 30, 19 of 20     in the release build
-Coverage, lines and branches            99.64%, 98.77%         in the release build
+Routed netlist against patched RTL      equivalent             equivalent
+Fault case (ID bit 9 gate an AND)       found at ``hrdata[9]`` found at ``hrdata[9]``
+Mutants caught, all and control         29 of 30, 19 of 20     28 of 30, 19 of 20
+Coverage, lines and branches            99.64%, 98.77%         99.64%, 98.97%
 ======================================= ====================== ======================
 
-No cell of revision 1 is moved, removed or resized, because the ECO stage
-locks every standing cell and marks it dont_touch. The slack of
-``core_clk`` and ``link_clk`` is the same before and after the ECO at both
-levels. The sign-off's own figures for revision 2, its count of changed
-cells and nets among them, are in the record of the release build.
+No cell of revision 1 is moved, removed or resized: the sign-off's frozen
+check finds no change of placement, pins, pin order or outline at either
+level. The worst setup slack is unchanged at 6 lanes (+41.8 ps) and moved
+from +35.8 to +35.6 ps at 8 lanes (capture, SS), and hold is unchanged at
+both (+7.3 and +7.0 ps at FF). The run record gives every mode and corner.
 
 Open items
 ----------
