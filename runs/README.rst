@@ -49,6 +49,12 @@ eco_revision2   ECO, whole   +41.8    n/a      0     +7.3   0        0     9,339
                 sign-off
 eco_revision2   ECO, whole   +35.6    n/a      0     +7.0   0        0     10,727
 (x8)            sign-off
+release_1_2     ECO, whole   +41.8    n/a      0     +7.3   0        0     9,339
+                sign-off,
+                release
+release_1_2     ECO, whole   +35.6    n/a      0     +7.0   0        0     10,727
+(x8)            sign-off,
+                release
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -87,3 +93,7 @@ Records
   routed databases of releases 1.0 and 1.1: cells and nets changed, slack
   before and after, the new flops' chain positions and pictures of the ECO
   region. The link_clk WNS of these rows was not taken from the runs.
+- ``release_1_2.rst``: the release build from a clean checkout: revision 1
+  of both levels equal to its releases, revision 2 of both levels with the
+  release bars, SIGNOFF PASS at all four levels, and the hand-off views of
+  revision 2.
