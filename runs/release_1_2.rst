@@ -64,7 +64,7 @@ Static IR drop, VDD and VSS           1.14%, 1.24%           1.69%, 1.60%
 Power, workload at TT                 146.1 mW               172.7 mW
 Cells added, moved, removed           57, 0, 0               57, 0, 0
 Nets rerouted                         89                     86
-Mutants caught, all and control       96.7%, 95%            93.3%, 95%
+Mutants caught, all and control       96.7%, 95%             93.3%, 95%
 Coverage, lines and branches          99.6%, 98.8%           99.6%, 99.0%
 ===================================== ====================== ======================
 
