@@ -1,6 +1,6 @@
 #!/bin/sh
 # Equivalence of a placed database with the RTL, scan outputs left out
-# tools/eqcheck_placed.sh [--fault | --eco-fault | --eco2-fault] DATABASE SYNTH_DIR WORK_DIR RTL_FILES...
+# tools/eqcheck_placed.sh [--fault | --eco-fault | --eco2-fault] [--registers LIST] DATABASE SYNTH_DIR WORK_DIR RTL_FILES...
 set -e
 case="placed"
 if [ "$1" = "--fault" ]; then
@@ -12,6 +12,11 @@ elif [ "$1" = "--eco-fault" ]; then
 elif [ "$1" = "--eco2-fault" ]; then
   case="eco2_fault"
   shift
+fi
+register_list=""
+if [ "$1" = "--registers" ]; then
+  register_list=$(realpath "$2")
+  shift 2
 fi
 database=$(realpath "$1")
 stages=$(realpath "$2/stages")
@@ -78,7 +83,7 @@ EOF
 fi
 
 # Fault for revision 3: the spare NAND that drives hreadyout becomes a NOR,
-# so hreadyout no longer follows the ready flop out of reset.
+# so hreadyout is low whenever hresetn is high and no transfer is held.
 if [ "$case" = "eco2_fault" ]; then
   python3 - "$work/in/net.v" <<'EOF' || exit 5
 import re, sys
@@ -90,6 +95,36 @@ if not gate:
 text = text[:gate.start()] + " NOR2x1_ASAP7_75t_R" + text[gate.start() + len(" NAND2x1_ASAP7_75t_R"):]
 open(path, "w").write(text)
 print("Fault: %s, the spare NAND of hreadyout, is a NOR" % gate.group(1))
+EOF
+fi
+
+# Registers that an ECO stage placed under other names: each line of the
+# list gives a layout instance and the RTL register that it holds, and the
+# synthesized netlist's register table gives that register's name there.
+if [ -n "$register_list" ]; then
+  python3 - "$register_list" "$(dirname "$synthesized")/registers.tsv" "$work/in/net.v" <<'EOF' || exit 5
+import re, sys
+wanted = {}
+for line in open(sys.argv[2]):
+    fields = line.rstrip("\n").split("\t")
+    if not line.startswith("#") and len(fields) > 2 and fields[1] == "kept":
+        wanted[fields[0]] = fields[2]
+path = sys.argv[3]
+text = open(path).read()
+for line in open(sys.argv[1]):
+    if not line.strip():
+        continue
+    instance, register = line.split()
+    if register not in wanted:
+        sys.exit("register %s is not in the synthesized netlist" % register)
+    written = instance if re.fullmatch(r"[A-Za-z_]\w*", instance) else "\\" + instance
+    pattern = r"^(\s*\w+\s+)%s(\s+\()" % re.escape(written)
+    text, count = re.subn(pattern, lambda match: "%s\\%s %s" % (match.group(1), wanted[register], match.group(2)),
+                          text, flags=re.M)
+    if count != 1:
+        sys.exit("instance %s found %d times in the netlist" % (instance, count))
+    print("Register %s: %s named %s" % (register, instance, wanted[register]))
+open(path, "w").write(text)
 EOF
 fi
 
