@@ -362,28 +362,50 @@ Transfers after hresetn
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite asks of every
-slave. When ``hresetn`` rises, the hclk logic stays in reset for two more
-``hclk`` edges, the two stages of its reset synchronizer. ``hreadyout``
-falls as ``hresetn`` rises, is low at the first three ``hclk`` edges after
-the rise, and is high at the fourth edge and at every later one.
+slave, and it stays high when ``hresetn`` rises. The hclk logic then stays
+in reset for two more ``hclk`` edges, the two stages of its reset
+synchronizer, and the ready flop is set at the third edge.
 
-Another slave, or the fabric's default slave, may drive ``hready`` high at
-those first edges, so a master can start a transfer there. The block keeps
-such an address phase and holds its data phase with ``hreadyout`` low until
-the hclk logic has left reset. The transfer is then performed like any
-other, write or read, and ends at the fourth edge. Counted from the last
-edge with ``hresetn`` low (edge 0), a write to CONFIG whose address phase is
-at edge 1 goes as follows:
+The block takes every address phase in which it is selected for a transfer
+(``hsel`` high, ``htrans`` NONSEQ or SEQ, ``hready`` high), also while the
+hclk logic is still in reset, and marks the transfer pending. A pending
+transfer whose data phase comes before the ready flop is set is held with
+``hreadyout`` low until it is, and is then performed like any other, write
+or read. Any other cycle, an IDLE to the block among them, gets its
+zero-wait OKAY. ``hreadyout`` is therefore low only while a transfer waits:
+
+============================================================ ===================================
+Situation                                                    ``hreadyout``
+============================================================ ===================================
+``hresetn`` low                                              high
+``hresetn`` rising                                           high, no change
+Nothing pending (IDLE, BUSY or not selected), at any edge    high
+Transfer taken at edge 1 after the release                   low at edges 2 and 3, high at 4
+Transfer taken at edge 2 after the release                   low at edge 3, high at 4
+Transfer taken at edge 3 or later                            high, no wait state
+============================================================ ===================================
+
+Edges are counted from the last edge with ``hresetn`` low (edge 0). A write
+to CONFIG whose address phase is at edge 1 goes as follows:
 
 ===== =========== ============= ==================================================
 Edge  ``hresetn`` ``hreadyout`` Transfer
 ===== =========== ============= ==================================================
 0     low         high          none (``hresetn`` rises just after this edge)
-1     high        low           address phase taken, hclk logic in reset
+1     high        high          address phase taken, hclk logic in reset
 2     high        low           data phase held, hclk logic in reset
-3     high        low           data phase held, hclk logic out of reset
+3     high        low           data phase held, ready flop set at this edge
 4     high        high          data phase ends, CONFIG takes ``hwdata``
 ===== =========== ============= ==================================================
+
+The same holds whether ``hready`` comes from the fabric or is the block's
+own ``hreadyout``. Every fall of ``hreadyout`` follows a rising ``hclk`` edge
+at which a transfer was taken, and meets the AHB output budget. The release
+of ``hresetn`` cannot make it fall, because nothing is pending then. This
+relies on the AHB-Lite rule that the master drives IDLE while ``hresetn`` is
+low. A master that drives a transfer to the block during reset would leave
+it pending, and ``hreadyout`` would then fall as ``hresetn`` rises, without
+timing.
 
 If ``hresetn`` falls in the middle of a transfer, the transfer is lost and
 the registers take their reset values. In scan shift and capture the reset
@@ -411,11 +433,19 @@ first (see the Organza-PSL integration notes, Software).
 Revisions 1 and 2 hold ``hreadyout`` low while ``hresetn`` is low. Their
 address-phase registers are in the synchronized reset, so an address phase
 taken at the first or second ``hclk`` edge after ``hresetn`` rises is
-cleared. ``hreadyout`` is low at the first three edges, as in revision 3,
-and the data phase ends at the fourth edge with OKAY, but the transfer is
-not performed. A write is lost, and a read returns ID. Software must start
-no transfer to these revisions until ``hreadyout`` has been seen high after
-``hresetn`` rises.
+cleared. ``hreadyout`` is low at the first three edges, and the data phase
+ends at the fourth edge with OKAY, but the transfer is not performed. A
+write is lost, and a read returns ID. Software must start no transfer to
+these revisions until ``hreadyout`` has been seen high after ``hresetn``
+rises.
+
+Revision 3 as released in 1.3 drives ``hreadyout`` as the ready flop OR NOT
+``hresetn``. It keeps and performs a transfer as above, but ``hreadyout``
+falls as ``hresetn`` rises, through one gate and without timing, and is low
+at the first three edges even when nothing is pending. Where ``hready`` is
+the block's own ``hreadyout``, the fabric may take that fall at the next
+edge or not, so master and block can disagree about a transfer. The
+corrected revision 3 keeps ID 0x03, so the ID does not tell the two apart.
 
 Resets
 ------
@@ -442,9 +472,9 @@ Reset           Effect
                 follows without its SOF, and the downstream chip ignores it.
 ``hresetn``     Returns every register to its reset value. The core keeps the
                 configuration that it was last given. ``hreadyout`` is high
-                while ``hresetn`` is low and low at the first three ``hclk``
-                edges after the release, so a transfer started at those
-                edges waits until the hclk logic has left reset (see
+                while ``hresetn`` is low and stays high at the release. A
+                transfer started at the first two ``hclk`` edges after the
+                release waits until the hclk logic has left reset (see
                 Registers, Transfers after hresetn).
 =============== ================================================================
 

@@ -103,9 +103,13 @@ $(BACK_END)/eco2_layout.png: $(BACK_END)/10_eco.odb eco/eco_picture.py
 # must fail
 EQUIVALENCE_ECO_DIR := $(LEVEL_BUILD)/equivalence_eco
 .PHONY: equivalence-eco equivalence-eco-negative
+# Revision 3 holds two registers under other names than synthesis gives
+# them, the pending flop on a spare and the ready flop, and its stage lists
+# them for the proof.
+ECO_REGISTERS := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),--registers $(BACK_END)/eco2_registers.txt)
 equivalence-eco: $(BACK_END)/10_eco.odb $(NETLIST)
 	mkdir -p $(EQUIVALENCE_ECO_DIR)
-	$(EQUIVALENCE_PLACED) $(BACK_END)/10_eco.odb $(BUILD)/synth $(EQUIVALENCE_ECO_DIR) $(RTL) \
+	$(EQUIVALENCE_PLACED) $(ECO_REGISTERS) $(BACK_END)/10_eco.odb $(BUILD)/synth $(EQUIVALENCE_ECO_DIR) $(RTL) \
 	  > $(EQUIVALENCE_ECO_DIR)/placed.log 2>&1 || (tail -20 $(EQUIVALENCE_ECO_DIR)/placed.log; false)
 	tail -1 $(EQUIVALENCE_ECO_DIR)/placed.log
 
@@ -114,10 +118,46 @@ equivalence-eco: $(BACK_END)/10_eco.odb $(NETLIST)
 ECO_FAULT := $(if $(filter $(LEVEL),$(ECO2_LEVELS)),--eco2-fault,--eco-fault)
 equivalence-eco-negative: $(BACK_END)/10_eco.odb $(NETLIST)
 	mkdir -p $(EQUIVALENCE_ECO_DIR)
-	if $(EQUIVALENCE_PLACED) $(ECO_FAULT) $(BACK_END)/10_eco.odb $(BUILD)/synth $(EQUIVALENCE_ECO_DIR) $(RTL) \
+	if $(EQUIVALENCE_PLACED) $(ECO_FAULT) $(ECO_REGISTERS) $(BACK_END)/10_eco.odb $(BUILD)/synth $(EQUIVALENCE_ECO_DIR) $(RTL) \
 	  > $(EQUIVALENCE_ECO_DIR)/fault.log 2>&1; then \
 	  echo "the equivalence check passed $(LEVEL) with an ECO gate changed" >&2; false; \
 	else grep "^Fault" $(EQUIVALENCE_ECO_DIR)/fault.log; grep "^Found" $(EQUIVALENCE_ECO_DIR)/fault.log; fi
+endif
+
+# Revision 3's bench on RTL
+# The cases of the reset window run in Verilator and the simulator on the
+# patched RTL, and on the RTL of release 1.3, which is revision 2's copy with
+# eco/revision3_1_3_rtl.patch. They must pass on the first and fail on the
+# second in both simulators.
+ifneq ($(filter $(LEVEL),$(ECO2_LEVELS)),)
+RTL_BENCH_DIR := $(LEVEL_BUILD)/rtl_bench
+RTL_BENCH_CASES ?= +test=resetwindow
+RTL_BENCH_RUN = tools/rtl_bench.sh $(addprefix -D ,$(RTL_DEFINES))
+RTL_1_3_SRC := build/eco2/src_1_3
+# The unit bench of the register block runs from the patched tests through a
+# tree of links, because its script takes the bench and tools from the
+# folders above it and the RTL from RTL_DIR.
+UNIT_TREE := $(RTL_BENCH_DIR)/unit_tree
+unit_regs = mkdir -p $(UNIT_TREE) && ln -sfn $(CURDIR)/build/eco2/src/tests $(UNIT_TREE)/tests \
+  && ln -sfn $(CURDIR)/tools $(UNIT_TREE)/tools \
+  && RTL_DIR=$(CURDIR)/$(1) BUILD_DIR=$(CURDIR)/$(RTL_BENCH_DIR)/$(2) $(UNIT_TREE)/tests/unit/regs/run.sh
+.PHONY: rtl-bench rtl-bench-1-3
+rtl-bench: eco2-sources
+	$(RTL_BENCH_RUN) $(RTL_BENCH_DIR)/revision3 "$(RTL)" "$(NETLIST_BENCH_TB)" "$(RTL_BENCH_CASES)"
+	$(call unit_regs,build/eco2/src/rtl,unit_revision3)
+
+rtl-bench-1-3: eco2-sources
+	$(call patched_copy,build/eco1/src/rtl,$(RTL_1_3_SRC),eco/revision3_1_3_rtl.patch)
+	mkdir -p $(RTL_BENCH_DIR)
+	if $(RTL_BENCH_RUN) $(RTL_BENCH_DIR)/release_1_3 "$(subst build/eco2/src/,$(RTL_1_3_SRC)/,$(RTL))" \
+	    "$(NETLIST_BENCH_TB)" "$(RTL_BENCH_CASES)" > $(RTL_BENCH_DIR)/release_1_3.log 2>&1; then \
+	  echo "revision 3's bench passed on the RTL of release 1.3" >&2; false; fi
+	grep "^BENCH ERROR" $(RTL_BENCH_DIR)/release_1_3.log | head -n 3
+	grep "Verilator: BENCH FAIL, errors [1-9]" $(RTL_BENCH_DIR)/release_1_3.log
+	grep "simulator: BENCH FAIL, errors [1-9]" $(RTL_BENCH_DIR)/release_1_3.log
+	if $(call unit_regs,$(RTL_1_3_SRC)/rtl,unit_release_1_3) > $(RTL_BENCH_DIR)/unit_release_1_3.log 2>&1; then \
+	  echo "the unit bench of revision 3 passed on the RTL of release 1.3" >&2; false; fi
+	grep -c "^ERROR.*hreadyout low in reset with nothing pending" $(RTL_BENCH_DIR)/unit_release_1_3/unit_regs/verilator.log
 endif
 
 # Mask list of a later layout

@@ -136,6 +136,11 @@ if {[llength $write_true] == 0} {
 }
 
 set ready_buffer [output_buffer hreadyout]
+set ready [pin_net $ready_buffer A]
+set ready_inverter [[driver $ready] getInst]
+if {![string match INV* [master_of $ready_inverter]] || [pin_net $ready_inverter A] ne $ready_n} {
+  error "the hreadyout buffer is not driven by the inverse of the ready flop's QN"
+}
 set id8_buffer [output_buffer "hrdata\[8\]"]
 set id8_gate [[driver [pin_net $id8_buffer A]] getInst]
 if {[$id8_gate getName] ne "eco1_hrdata8_gate"} {
@@ -144,17 +149,36 @@ if {[$id8_gate getName] ne "eco1_hrdata8_gate"} {
 set id8_rev1 [pin_net $id8_gate A]
 set reset_in [port_net hresetn]
 
+# hclk leaf nets, which clock the AHB registers
+set hclk_leaves {}
+dict for {name inst} $registers {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set hclk_leaves [$net getName] $net
+  }
+}
+if {[dict size $hclk_leaves] == 0} {
+  error "no clock net reaches the AHB registers"
+}
+
 # New logic on spares
 # Each line: spare kind, output signal, then input pins and signals. The
-# signals name existing nets or the outputs of earlier lines.
-set signals [dict create hready $hready write_n $write_n ready_n $ready_n \
-  write_load [pin_net $write_load Y] write [lindex $write_true 0] reset_in $reset_in]
+# signals name existing nets or the outputs of lines in the list, and clock
+# is the hclk leaf net nearest the spare. Pins not named stay on the tie net,
+# so the spare flop keeps SE and SI low.
+set signals [dict create hready $hready write_n $write_n ready_n $ready_n ready $ready \
+  write_load [pin_net $write_load Y] write [lindex $write_true 0] reset_in $reset_in \
+  hsel [port_net hsel] htrans1 [port_net "htrans\[1\]"]]
 set gates {
-  {inv   hready_n   A hready}
+  {inv   hready_n     A hready}
   {aoi22 write_next_n A1 write_load A2 write_load B1 hready_n B2 write}
-  {inv   write_next A write_next_n}
-  {nor   write_ok   A write_n B ready_n}
-  {nand  ready_out  A reset_in B ready_n}
+  {inv   write_next   A write_next_n}
+  {nor   write_ok     A write_n B ready_n}
+  {nand  transfer_n   A hsel B htrans1}
+  {oai22 pending_next A1 hready_n A2 transfer_n B1 hready B2 pending_n}
+  {flop  pending_n    D pending_next CLK clock}
+  {nor   waiting      A ready B pending_n}
+  {nand  ready_out    A reset_in B waiting}
 }
 
 # Spares in use are those with any pin off their tie net. Each gate takes the
@@ -207,21 +231,41 @@ foreach net $write_true {
 }
 dict set loads_of write_ok $write_ok_loads
 
+# The pending flop closes a loop through its load gate, so every output net
+# is made before any spare is wired.
+foreach gate $gates {
+  set output [lindex $gate 1]
+  dict set signals $output [odb::dbNet_create $block eco2_$output]
+}
+proc nearest_leaf {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {name net} $::hclk_leaves {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  return $best
+}
+
 set touched {}
 set used {}
 set report {}
 foreach gate $gates {
   set rest [lassign $gate kind output]
-  set inputs {}
-  foreach {pin signal} $rest {
-    if {![dict exists $signals $signal]} {
-      error "signal $signal is used before it is made"
-    }
-    lappend inputs [dict get $signals $signal]
-  }
   set joined {}
-  foreach net $inputs {
-    foreach iterm [$net getITerms] {
+  foreach {pin signal} $rest {
+    if {$signal eq "clock"} continue
+    if {![dict exists $signals $signal]} {
+      error "no signal $signal"
+    }
+    foreach iterm [[dict get $signals $signal] getITerms] {
       set inst [$iterm getInst]
       if {![string match spare_* [$inst getName]] || [dict exists $used [$inst getName]]} {
         lappend joined $inst
@@ -248,18 +292,24 @@ foreach gate $gates {
   }
   dict set used [$best getName] 1
 
-  set output_net [odb::dbNet_create $block eco2_$output]
-  dict set signals $output $output_net
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
-      $iterm disconnect
+  foreach {pin signal} $rest {
+    set iterm [$best findITerm $pin]
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    if {$signal eq "clock"} {
+      set leaf [nearest_leaf $best]
+      dict set touched [$leaf getName] $leaf
+      $iterm connect $leaf
+      lappend report [format "ECO clock of %s from %s" [$best getName] [$leaf getName]]
+    } else {
+      $iterm connect [dict get $signals $signal]
     }
   }
-  foreach {pin signal} $rest {
-    [$best findITerm $pin] connect [dict get $signals $signal]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect [dict get $signals $output]
+    }
   }
-  [$best findITerm Y] connect $output_net
   lassign [$best getLocation] x y
   lappend report [format "ECO spare %s (%s) for %s at (%.3f, %.3f) um, %.1f um from the pins that it joins" \
     [$best getName] [[$best getMaster] getName] $output [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
@@ -297,7 +347,8 @@ foreach net $write_true {
   }
 }
 
-# hreadyout high while hresetn is low, and ID bit 8 on its revision 1 net
+# hreadyout high while hresetn is low or nothing is pending, and ID bit 8 on
+# its revision 1 net
 move_pin $ready_buffer A [dict get $signals ready_out]
 move_pin $id8_buffer A $id8_rev1
 
@@ -309,6 +360,15 @@ dict for {output inst} $spare_of {
   puts $cell_list "[$inst getName] [[$inst getMaster] getName]"
 }
 close $cell_list
+
+# Registers of the RTL that the layout holds under other names: the spare
+# flop is pending_q, and the ready flop, named hreadyout by revision 1's
+# synthesis, is ready_q. The proof of the routed netlist reads this list.
+set pending_flop [dict get $spare_of pending_n]
+set register_list [open $be_dir/eco2_registers.txt w]
+puts $register_list "[$pending_flop getName] u_ahb_regs.pending_q"
+puts $register_list "[$ready_flop getName] u_ahb_regs.ready_q"
+close $register_list
 dict for {name net} $signals {
   dict set touched [$net getName] $net
 }
@@ -451,10 +511,33 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
     }
   }
 }
-report_checks -from [get_ports hresetn] -to [get_ports hreadyout] -unconstrained
 if {$missed > 0} {
   error "the new paths miss timing in $missed scenes and checks"
 }
+
+# Falls of hreadyout
+# Every fall must start at a flop, the pending flop in operation, and meet
+# the AHB output budget. The path from hresetn is declared false, and the
+# unconstrained report shows it.
+file delete $be_dir/reports/10_eco_hreadyout.rpt
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  foreach delay {max min} {
+    report_checks -scenes $scene -path_delay $delay -fall_to [get_ports hreadyout] -format full_clock_expanded \
+      -fields {input_pin slew capacitance} -digits 1 >> $be_dir/reports/10_eco_hreadyout.rpt
+    set falls [find_timing_paths -scenes $scene -path_delay $delay -fall_to [get_ports hreadyout] \
+      -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint]
+    if {[llength $falls] == 0} {
+      error "no timed fall of hreadyout in $scene"
+    }
+    foreach path $falls {
+      set start [get_full_name [$path startpoint]]
+      puts [format "Timing eco2 hreadyout fall %-12s %s: slack %.1f ps from %s" $scene $delay \
+        [expr {[$path slack] * 1e12}] $start]
+    }
+  }
+}
+report_checks -from [get_ports hresetn] -to [get_ports hreadyout] -unconstrained \
+  >> $be_dir/reports/10_eco_hreadyout.rpt
 
 write_db $be_dir/10_eco.odb
 write_def $be_dir/10_eco.def

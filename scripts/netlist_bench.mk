@@ -40,3 +40,11 @@ netlist-bench-revision2:
 	    NETLIST_BENCH_CASES=+test=resetwindow > $(NETLIST_BENCH_BUILD)/revision2.log 2>&1; then \
 	  echo "revision 3's bench passed on the routed netlist of $(REVISION2_LEVEL)" >&2; false; fi
 	grep "^+test=resetwindow: BENCH FAIL, errors [1-9]" $(NETLIST_BENCH_BUILD)/revision2.log
+
+# hreadyout across the release of hresetn, on the cone of the routed block
+# with SS and FF delays, and with the gate of release 1.3 as the case that
+# must fail
+HREADYOUT_RELEASE_DIR := $(LEVEL_BUILD)/hreadyout_release
+.PHONY: hreadyout-release
+hreadyout-release: $(BACK_END)/10_eco.odb
+	tools/release_sdf_sim.sh $(BACK_END) $(HREADYOUT_RELEASE_DIR)

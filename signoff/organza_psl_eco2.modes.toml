@@ -1,4 +1,4 @@
-# Modes of revision 3, with its exception for hreadyout during hresetn
+# Modes of revision 3, with its exception on the path from hresetn to hreadyout
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "eco/revision3.sdc"]

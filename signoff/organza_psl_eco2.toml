@@ -38,7 +38,7 @@ max = 0
 # run (see the revision 3 run record)
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 25
 
 [[allow]]
 what = "unread_input"

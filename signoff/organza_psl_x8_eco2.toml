@@ -38,4 +38,4 @@ max = 0
 # run (see the revision 3 run record)
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 27
