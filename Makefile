@@ -13,6 +13,7 @@ LEVELS := organza_psl organza_psl_x8
 ECO_LEVELS := organza_psl_eco1 organza_psl_x8_eco1
 SPARE_LEVELS := organza_psl_spare organza_psl_x8_spare
 ECO2_LEVELS := organza_psl_eco2 organza_psl_x8_eco2
+LP_LEVELS := organza_psl_lp
 
 # Each later layout starts from the final database of the one before it
 # (ECO_BASE, the build folder of that level), under the name ECO_FROM, and
@@ -32,6 +33,13 @@ else ifeq ($(LEVEL),organza_psl_eco2)
 ECO_BASE := build/organza_psl_spare
 else ifeq ($(LEVEL),organza_psl_x8_eco2)
 ECO_BASE := build/organza_psl_x8_spare
+else ifeq ($(LEVEL),organza_psl_lp)
+DESIGN_FILE := eco/organza_psl_lp.json
+LEVEL_BUILD := build/organza_psl_lp
+FLOORPLAN_SCRIPT := flow/floorplan_kept.tcl
+CTS_SCRIPT := flow/cts_gated.tcl
+STAGE_WRAPPER := flow/lp_stage.tcl
+ECO_SDC := eco/revision3.sdc
 else
 DESIGN_FILE := designs/$(LEVEL).json
 endif
@@ -51,6 +59,13 @@ ECO_SCRIPT := eco/revision3.tcl
 ECO_SDC := eco/revision3.sdc
 ECO_STAGE_INPUTS := $(ECO_SDC)
 endif
+# Stage scripts that a level may replace, and the wrapper (STAGE_WRAPPER)
+# that a level may run every layout stage in, given the stage's own script
+# as STAGE_SCRIPT
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+layout_stage = $(if $(STAGE_WRAPPER),STAGE_SCRIPT=$(1) $(LAYOUT) $(STAGE_WRAPPER),$(LAYOUT) $(1))
+
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); $(1)')
 RTL := $(call design_field,print(" ".join(d["files"])))
 export RTL_DEFINES := $(call design_field,print(" ".join("%s=%s" % item for item in (d.get("defines") or {}).items())))
@@ -110,7 +125,7 @@ equivalence-placed-negative: $(BUILD)/6_detail_place.odb
 
 # Layout stages, each from the database of the one before
 STAGE_SCRIPTS := flow/setup.tcl flow/read_stage.tcl $(SDC)
-$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(STAGE_SCRIPTS)))
+$(eval $(call content_stamp,floorplan,$(sort $(FLOORPLAN_SCRIPT) flow/floorplan.tcl) $(STAGE_SCRIPTS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl))
@@ -118,29 +133,29 @@ $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl))
 $(eval $(call content_stamp,detail_place,flow/detail_place.tcl flow/corners.tcl flow/report_timing.tcl))
 
 $(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.md5
-	SYNTH_NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1 \
+	SYNTH_NETLIST=$(NETLIST) $(call layout_stage,$(FLOORPLAN_SCRIPT)) > $(BUILD)/1_floorplan.log 2>&1 \
 	  || (tail -20 $(BUILD)/1_floorplan.log; false)
 	grep -E "^Floorplan|^Macros" $(BUILD)/1_floorplan.log
 
 $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pdn.md5
-	$(LAYOUT) flow/pdn.tcl > $(BUILD)/2_pdn.log 2>&1 || (tail -20 $(BUILD)/2_pdn.log; false)
+	$(call layout_stage,flow/pdn.tcl) > $(BUILD)/2_pdn.log 2>&1 || (tail -20 $(BUILD)/2_pdn.log; false)
 
 $(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb $(STAMPS)/scan_swap.md5
-	$(LAYOUT) flow/scan_swap.tcl > $(BUILD)/3_scan_swap.log 2>&1 || (tail -20 $(BUILD)/3_scan_swap.log; false)
+	$(call layout_stage,flow/scan_swap.tcl) > $(BUILD)/3_scan_swap.log 2>&1 || (tail -20 $(BUILD)/3_scan_swap.log; false)
 	grep "^Scan flops" $(BUILD)/3_scan_swap.log
 
 $(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(STAMPS)/global_place.md5
-	$(LAYOUT) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || (tail -20 $(BUILD)/4_global_place.log; false)
+	$(call layout_stage,flow/global_place.tcl) > $(BUILD)/4_global_place.log 2>&1 || (tail -20 $(BUILD)/4_global_place.log; false)
 	grep -E "^worst|^tns" $(BUILD)/4_global_place.log
 
 $(BUILD)/5_scan_stitch.odb: $(BUILD)/4_global_place.odb $(STAMPS)/scan_stitch.md5
-	$(LAYOUT) flow/scan_stitch.tcl > $(BUILD)/5_scan_stitch.log 2>&1 || (tail -20 $(BUILD)/5_scan_stitch.log; false)
+	$(call layout_stage,flow/scan_stitch.tcl) > $(BUILD)/5_scan_stitch.log 2>&1 || (tail -20 $(BUILD)/5_scan_stitch.log; false)
 	grep "^Scan chains" $(BUILD)/5_scan_stitch.log
 
 $(BUILD)/6_detail_place.def: $(BUILD)/6_detail_place.odb
 
 $(BUILD)/6_detail_place.odb: $(BUILD)/5_scan_stitch.odb $(STAMPS)/detail_place.md5
-	$(LAYOUT) flow/detail_place.tcl > $(BUILD)/6_detail_place.log 2>&1 || (tail -20 $(BUILD)/6_detail_place.log; false)
+	$(call layout_stage,flow/detail_place.tcl) > $(BUILD)/6_detail_place.log 2>&1 || (tail -20 $(BUILD)/6_detail_place.log; false)
 	grep "^Timing" $(BUILD)/6_detail_place.log
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -166,6 +181,7 @@ check-floorplan-negative: $(BUILD)/6_detail_place.def
 # Drawn large enough for the cells to show, then scaled down
 include flow/back_end.mk
 include eco/eco.mk
+include eco/revision4.mk
 include scripts/checks.mk
 include scripts/netlist_bench.mk
 include flow/handoff.mk
@@ -194,8 +210,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 8
 ifneq ($(filter $(LEVEL),$(ECO2_LEVELS)),)
 SIGNOFF_BUILD := $(NETLIST) $(BACK_END)/10_eco.gds eco2-images
-SIGNOFF_EXTRA := equivalence-eco equivalence-eco-negative mask-list mask-list-negative netlist-bench netlist-bench-revision2
+SIGNOFF_EXTRA := equivalence-eco equivalence-eco-negative mask-list mask-list-negative netlist-bench netlist-bench-revision2 hreadyout-release rtl-bench rtl-bench-1-3
 NETLIST_BENCH_CASES := +test=resetwindow +test=regs,irqdone
+else ifneq ($(filter $(LEVEL),$(LP_LEVELS)),)
+SIGNOFF_BUILD := place back-end bumps
+SIGNOFF_EXTRA := equivalence-routed equivalence-routed-negative check-floorplan
 else ifneq ($(filter $(LEVEL),$(SPARE_LEVELS)),)
 SIGNOFF_BUILD := $(NETLIST) $(BACK_END)/10_eco.gds spare-images
 SIGNOFF_EXTRA := equivalence-eco equivalence-eco-negative
@@ -220,13 +239,13 @@ signoff-level: $(if $(SIGNOFF_BUILT),,$(SIGNOFF_BUILD))
 
 build-level: $(SIGNOFF_BUILD)
 
-# Every level, in two steps. First the layouts: the two lane counts side by
-# side, each a chain of revision 1, revision 2, the spare-cell layout and
-# revision 3, every layout built from the one before. The released DEFs of a
-# chain are held to their checksums before its revision 3 is built. Then the
-# sign-off run and own checks of all eight levels, SIGNOFF_PARALLEL at a
-# time. Each level logs to build/signoff_logs, and make signoff fails if
-# anything failed.
+# Every level, in two steps. First the layouts: three chains side by side.
+# Each lane count is a chain of revision 1, revision 2, the spare-cell layout
+# and revision 3, every layout built from the one before, and its released
+# DEFs are held to their checksums before its revision 3 is built. Revision 4
+# is laid out from synthesis on its own. Then the sign-off run and own checks
+# of all nine levels, SIGNOFF_PARALLEL at a time. Each level logs to
+# build/signoff_logs, and make signoff fails if anything failed.
 # One sign-off run takes up to about 25 GB, so two side by side need more
 # memory and swap together than 80 GB; with less they run one at a time. Its
 # timing audits run one thread each, and ten threads a run let all of them
@@ -236,11 +255,11 @@ SIGNOFF_PARALLEL_THREADS ?= 10
 SIGNOFF_LOGS := build/signoff_logs
 CHAIN_organza_psl := organza_psl organza_psl_eco1 organza_psl_spare
 CHAIN_organza_psl_x8 := organza_psl_x8 organza_psl_x8_eco1 organza_psl_x8_spare
-ALL_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS)
-.PHONY: build-level $(addprefix build-chain-,$(LEVELS)) $(addprefix signoff-run-,$(ALL_LEVELS))
+ALL_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS) $(LP_LEVELS)
+.PHONY: build-level $(addprefix build-chain-,$(LEVELS) $(LP_LEVELS)) $(addprefix signoff-run-,$(ALL_LEVELS))
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 $(addprefix build-chain-,$(LEVELS)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix build-chain-,$(LEVELS) $(LP_LEVELS)) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(ALL_LEVELS)) || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every level passed || echo FAILED)"; \
 	exit $$status
@@ -252,6 +271,12 @@ $(addprefix build-chain-,$(LEVELS)): build-chain-%:
 	grep ": OK$$\|FAILED\|no checksum" $$log; \
 	$(MAKE) build-level LEVEL=$*_eco2 >> $$log 2>&1 || status=1; \
 	echo "Layouts of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
+	exit $$status
+
+$(addprefix build-chain-,$(LP_LEVELS)): build-chain-%:
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/build_$*.log; \
+	$(MAKE) build-level LEVEL=$* > $$log 2>&1 || status=1; \
+	echo "Layout of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
 	exit $$status
 
 $(addprefix signoff-run-,$(ALL_LEVELS)): signoff-run-%:

@@ -7,7 +7,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: cts route finish gds eco eco-gds back-end clock-report clock-report-negative routed-image
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/corners.tcl $(SDC)))
+$(eval $(call content_stamp,cts,$(CTS_SCRIPT) flow/corners.tcl $(SDC)))
 $(eval $(call content_stamp,route,flow/route.tcl flow/corners.tcl $(SDC)))
 $(eval $(call content_stamp,finish,flow/finish.tcl flow/corners.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
@@ -15,7 +15,7 @@ $(eval $(call content_stamp,eco,flow/eco.tcl flow/corners.tcl $(SDC)))
 
 # Each stage logs its run time beside its slack lines
 define run_stage
-	start=$$(date +%s); $(LAYOUT) $(1) > $(BACK_END)/$(2).log 2>&1 \
+	start=$$(date +%s); $(call layout_stage,$(1)) > $(BACK_END)/$(2).log 2>&1 \
 	  || { tail -20 $(BACK_END)/$(2).log | cut -c1-300; exit 1; }; \
 	echo "$(2): $$(($$(date +%s) - start)) s" | tee -a $(BACK_END)/$(2).log
 endef
@@ -28,7 +28,7 @@ $(BACK_END)/6_detail_place.odb: $(PLACED_DB)
 	cp $(PLACED_DB:.odb=.def) $(BACK_END)/6_detail_place.def
 
 $(BACK_END)/7_cts.odb: $(BACK_END)/6_detail_place.odb $(STAMPS)/cts.md5
-	$(call run_stage,flow/cts.tcl,7_cts)
+	$(call run_stage,$(CTS_SCRIPT),7_cts)
 	grep -E "^Timing|^Instances|^SRAM|^TX" $(BACK_END)/7_cts.log
 
 $(BACK_END)/8_route.odb: $(BACK_END)/7_cts.odb $(STAMPS)/route.md5

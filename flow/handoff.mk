@@ -24,11 +24,11 @@ HANDOFF_VIEWS := $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_TYPICAL) $(HANDOFF_SPE
 HANDOFF_TARGETS := handoff handoff-source handoff-compare handoff-compare-negative handoff-check handoff-check-negative
 .PHONY: $(HANDOFF_TARGETS) $(addsuffix -level,$(HANDOFF_TARGETS))
 
-# Without a level the hand-off is that of the product, the spare-cell
-# layouts and revision 3 of both levels. A level given on the command line
+# Without a level the hand-off is that of this release: revision 3 of both
+# levels and revision 4. A level given on the command line
 # (LEVEL=organza_psl) is taken alone.
 ifeq ($(origin LEVEL),file)
-HANDOFF_LEVELS := $(SPARE_LEVELS) $(ECO2_LEVELS)
+HANDOFF_LEVELS := $(ECO2_LEVELS) $(LP_LEVELS)
 else
 HANDOFF_LEVELS := $(LEVEL)
 endif

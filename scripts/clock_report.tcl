@@ -68,6 +68,24 @@ proc check {what value limit} {
   puts [format "  %-28s %7.1f ps  (limit %d)  %s" $what $value $limit $verdict]
 }
 
+# Macro clock pins behind a clock gate of their own
+# Such a pin is clocked like the flops around it, so it counts with the
+# registers of its domain, gate included. Pins without a gate are reported
+# apart below.
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    dict lappend gated_pins [get_name [lindex [get_property $pin clocks] 0]] $arrival
+  }
+}
+
 # Latency counts from the clock port, controller included, as the late
 # arrival with the constraints' derates. Skew is the spread of those
 # arrivals over the registers behind the controller. The controller's own
@@ -98,10 +116,24 @@ foreach clock {core_clk link_clk hclk scan_clk} {
     puts "$clock: no register behind its tree in this mode"
     continue
   }
+  set registers [llength $tree]
+  set gated {}
+  if {[dict exists $gated_pins $clock]} {
+    set gated [dict get $gated_pins $clock]
+    lappend tree {*}$gated
+  }
   set latest [tcl::mathfunc::max {*}$tree]
   set earliest [tcl::mathfunc::min {*}$tree]
   set mean [expr {[tcl::mathop::+ {*}$tree] / [llength $tree]}]
-  puts [format "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $tree] $earliest $latest $mean]
+  if {[llength $gated]} {
+    puts [format "%s: %d registers and %d gated macro clock pins, insertion %.1f to %.1f ps, mean %.1f ps" $clock \
+      $registers [llength $gated] $earliest $latest $mean]
+    puts [format "  registers %.1f to %.1f ps, gated macro clock pins %.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}[lrange $tree 0 $registers-1]] [tcl::mathfunc::max {*}[lrange $tree 0 $registers-1]] \
+      [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+  } else {
+    puts [format "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $tree] $earliest $latest $mean]
+  }
   if {[dict exists $insertion_limit $clock]} {
     check "$clock insertion" $latest [dict get $insertion_limit $clock]
   }
