@@ -69,3 +69,43 @@ ir-split: $(BACK_END)/10_eco.odb
 	    IR_OUT=build/ir_split/$$net.txt $(OPENROAD) scripts/ir_split.tcl > build/ir_split/$$net.log 2>&1 & \
 	done; \
 	wait; cat build/ir_split/VDD.txt build/ir_split/VSS.txt
+
+# Workload power of a level's sign-off run by macro kind, macro clock pin and
+# logic, with each macro clock's enable rate. The later revisions of a lane
+# count read the limits of its first level.
+POWER_RUN ?= build/signoff/$(LEVEL)
+POWER_LIMITS ?= $(firstword $(wildcard signoff/$(LEVEL).limits.toml) \
+  $(shell grep -o 'signoff/[a-z0-9_]*\.limits\.toml' signoff/$(LEVEL).toml 2>/dev/null))
+.PHONY: power-split power-split-negative
+power-split:
+	test -n "$(POWER_LIMITS)" || (echo "no limits file for $(LEVEL)" >&2; false)
+	mkdir -p $(LEVEL_BUILD)
+	python3 scripts/power_split.py $(POWER_RUN) --limits $(POWER_LIMITS) --out $(LEVEL_BUILD)/power_split.txt
+
+# The split must fail on an instance table cut short, on a run without its
+# activity and on macro estimates that miss the sign-off's total by 1.2 mW.
+# The faulty runs are links to the real one in a scratch folder.
+power-split-negative:
+	scratch=$$(mktemp -d); status=0; \
+	for case in cut missing total; do \
+	  mkdir -p $$scratch/$$case/power; \
+	  ln -s $(CURDIR)/$(POWER_RUN)/report.json $$scratch/$$case/report.json; \
+	  for file in $(CURDIR)/$(POWER_RUN)/power/power.tcl $(CURDIR)/$(POWER_RUN)/power/macro*.lib; do \
+	    ln -s $$file $$scratch/$$case/power/; \
+	  done; \
+	done; \
+	head -n 1000 $(POWER_RUN)/power/instances.tsv | head -c -20 > $$scratch/cut/power/instances.tsv; \
+	ln -s $(CURDIR)/$(POWER_RUN)/activity $$scratch/cut/activity; \
+	ln -s $(CURDIR)/$(POWER_RUN)/power/instances.tsv $$scratch/missing/power/instances.tsv; \
+	ln -s $(CURDIR)/$(POWER_RUN)/power/instances.tsv $$scratch/total/power/instances.tsv; \
+	ln -s $(CURDIR)/$(POWER_RUN)/activity $$scratch/total/activity; \
+	sed -E 's/^(macro_mw\.fakeram_256x64 = ).*/\10.7/' $(POWER_LIMITS) > $$scratch/total.toml; \
+	for case in cut missing total; do \
+	  limits=$(POWER_LIMITS); \
+	  if [ $$case = total ]; then limits=$$scratch/total.toml; fi; \
+	  if python3 scripts/power_split.py $$scratch/$$case --limits $$limits > $$scratch/$$case.log 2>&1; \
+	    then echo "power split passed the $$case case" >&2; status=1; \
+	    else grep "^FAIL" $$scratch/$$case.log; fi; \
+	done; \
+	rm -rf $$scratch; \
+	exit $$status
