@@ -52,6 +52,18 @@ check eco2_sources make eco2-sources
 check signoff_eco2_function signoff run signoff/organza_psl_eco2.toml -j 8 --out build/ci/signoff_eco2_function \
   --only lock,design,bench
 
+# revision 4: its patch applies after revisions 2 and 3, and the lock,
+# design and bench of the low-power block pass
+check lp_sources make lp-sources
+check signoff_lp_function signoff run signoff/organza_psl_lp.toml -j 8 --out build/ci/signoff_lp_function \
+  --only lock,design,bench
+
+# revision 4: held macro read data at the units, and the top testbench with
+# one history clock gate opened a cycle late
+check unit_lp_hold make lp-unit
+check unit_lp_hold_negative make lp-unit-negative
+check lp_fault make lp-fault
+
 # the flow through global placement, its equivalence check and the early sign-off
 check flow make ci-flow
 check equivalence make equivalence
