@@ -270,12 +270,16 @@ $(addprefix build-chain-,$(LEVELS)): build-chain-%:
 	$(MAKE) check-release-defs RELEASE_LEVELS="$(CHAIN_$*)" >> $$log 2>&1 || status=1; \
 	grep ": OK$$\|FAILED\|no checksum" $$log; \
 	$(MAKE) build-level LEVEL=$*_eco2 >> $$log 2>&1 || status=1; \
+	$(MAKE) check-release-defs RELEASE_LEVELS=$*_eco2 >> $$log 2>&1 || status=1; \
+	grep "$*_eco2/be/10_eco.def: \|FAILED\|no checksum" $$log | tail -n 1; \
 	echo "Layouts of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
 	exit $$status
 
 $(addprefix build-chain-,$(LP_LEVELS)): build-chain-%:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/build_$*.log; \
 	$(MAKE) build-level LEVEL=$* > $$log 2>&1 || status=1; \
+	$(MAKE) check-release-defs RELEASE_LEVELS=$* >> $$log 2>&1 || status=1; \
+	grep ": OK$$\|FAILED\|no checksum" $$log; \
 	echo "Layout of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
 	exit $$status
 

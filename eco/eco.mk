@@ -27,14 +27,15 @@ eco2-sources: eco-sources
 
 # Released DEFs against their checksums
 # release-checksums writes eco/release_defs.md5 from the final DEFs of
-# releases 1.0 and 1.1 (revision 1), 1.2 (revision 2) and the spare-cell
-# layouts; check-release-defs holds the rebuilt DEFs of RELEASE_LEVELS (all
-# of them by default) to it, and fails on a level that has no checksum.
-RELEASED_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS)
+# releases 1.0 and 1.1 (revision 1), 1.2 (revision 2), the spare-cell
+# layouts, and release 1.4 (the corrected revision 3 and revision 4);
+# check-release-defs holds the rebuilt DEFs of RELEASE_LEVELS (all of them
+# by default) to it, and fails on a level that has no checksum.
+RELEASED_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS) $(LP_LEVELS)
 RELEASE_LEVELS ?= $(RELEASED_LEVELS)
 level_def = $(if $(filter organza_psl,$(1)),build/be/10_eco.def,build/$(1)/be/10_eco.def)
 release-checksums:
-	{ echo "# Final DEFs of releases 1.0 and 1.1 (revision 1), 1.2 (revision 2) and of the spare-cell layouts, written by make release-checksums"; \
+	{ echo "# Final DEFs of releases 1.0 and 1.1 (revision 1), 1.2 (revision 2), the spare-cell layouts and 1.4 (revisions 3 and 4), written by make release-checksums"; \
 	  md5sum $(foreach level,$(RELEASED_LEVELS),$(call level_def,$(level))); } > eco/release_defs.md5
 
 check-release-defs:
