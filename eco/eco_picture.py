@@ -56,8 +56,13 @@ def svg(path, window, pixels, shapes):
     for x, y, width, tall, colour, line in shapes:
         if x + width < x0 or x > x1 or y + tall < y0 or y > y1:
             continue
+        # The renderer stops at a shape that starts off the picture, so each is clipped to it.
+        left = max((x - x0) * scale, 0.0)
+        top = max((y1 - y - tall) * scale, 0.0)
+        right = min((x + width - x0) * scale, pixels)
+        bottom = min((y1 - y) * scale, height)
         out.write('<rect x="%.2f" y="%.2f" width="%.2f" height="%.2f" fill="%s" stroke="%s" stroke-width="0.5"/>\n'
-                  % ((x - x0) * scale, (y1 - y - tall) * scale, width * scale, tall * scale, colour, line))
+                  % (left, top, right - left, bottom - top, colour, line))
     out.write("</svg>\n")
     out.close()
 
@@ -69,6 +74,7 @@ def main():
     parser.add_argument("--layout", required=True, help="SVG of the whole block")
     parser.add_argument("--close-up", required=True, help="SVG of the ECO region")
     parser.add_argument("--margin", type=float, default=10.0, help="um around the new cells")
+    parser.add_argument("--ring", type=float, default=0.0, help="um of a red square around each new cell, to show it at the whole block's scale")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -81,6 +87,7 @@ def main():
 
     shapes = []
     marked = []
+    rings = []
     for name, master, x, y, orient in cells:
         if master not in sizes:
             sys.exit("no size for %s" % master)
@@ -89,6 +96,9 @@ def main():
             width, tall = tall, width
         if name in new:
             marked.append((x, y, width, tall, "#ff2020", "#ffffff"))
+            if arguments.ring:
+                ring = arguments.ring
+                rings.append((x - ring, y - ring, width + 2 * ring, tall + 2 * ring, "#ff2020", "#ffffff"))
         elif master.startswith("fake"):
             shapes.append((x, y, width, tall, "#3c8c3c", "#3c8c3c"))
         elif not master.startswith(("FILLER", "TAPCELL")):
@@ -105,7 +115,7 @@ def main():
 
     region = (left - arguments.margin, bottom - arguments.margin, right + arguments.margin, top + arguments.margin)
     frame = (region[0], region[1], region[2] - region[0], region[3] - region[1], "none", "#ffff40")
-    svg(arguments.layout, die, 1200, shapes + [frame] + marked)
+    svg(arguments.layout, die, 1200, shapes + [frame] + marked + rings)
     svg(arguments.close_up, region, 1200, shapes + marked)
 
 

@@ -40,3 +40,15 @@ equivalence-routed-negative: $(BACK_END)/10_eco.odb $(NETLIST)
 	else grep "^Fault" $(EQUIVALENCE_ROUTED_DIR)/fault.log; grep "^Found" $(EQUIVALENCE_ROUTED_DIR)/fault.log; fi
 
 include tests/unit/lp.mk
+
+# Picture of revision 4 with the macro clock gates in red
+.PHONY: lp-images
+lp-images: $(BACK_END)/lp_layout.png
+$(BACK_END)/lp_layout.png: $(BACK_END)/10_eco.odb eco/eco_picture.py
+	awk '/^COMPONENTS/ { on = 1 } on && $$1 == "-" && $$2 ~ /(u_sram|u_history|u_regfile)\.u_[a-z]+_gate\.u_icg$$/ { print $$2 }' $(BACK_END)/10_eco.def \
+	  > $(BACK_END)/lp_clock_gates.txt
+	test $$(wc -l < $(BACK_END)/lp_clock_gates.txt) -eq 28
+	python3 eco/eco_picture.py --def $(BACK_END)/10_eco.def --cells $(BACK_END)/lp_clock_gates.txt \
+	  --layout $(BACK_END)/lp_layout.svg --close-up $(BACK_END)/lp_close_up.svg --margin 2 --ring 3
+	convert $(BACK_END)/lp_close_up.svg $(BACK_END)/lp_close_up.png
+	convert $(BACK_END)/lp_layout.svg $@

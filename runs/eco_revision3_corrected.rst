@@ -12,8 +12,8 @@ rows 30, 31 and 33). The bench of 1.3 never saw it, because it ran the reset
 window only with ``hready`` from the fabric and expected ``hreadyout`` low
 at edges 1 to 3.
 
-The correction follows the architecture plan, Revision 3 corrected, and a
-low-power revision (revision 4). A pending flop without reset sits beside
+The correction follows the design plan, Revision 3 (design review, rows 30,
+31 and 33). A pending flop without reset sits beside
 ``write_q`` and ``addr_q`` and loads ``hsel & htrans[1]`` whenever
 ``hready`` is high, and ``hreadyout`` becomes NOT ``hresetn`` OR ``ready_q``
 OR NOT ``pending_q``. The master drives IDLE while ``hresetn`` is low, so
