@@ -62,6 +62,14 @@ eco_revision3   metal-only   +39.7    +80.1    0     +7.5   n/a      0     9,420
                 ECO
 eco_revision3   metal-only   +42.6    +86.3    0     +7.1   n/a      0     10,821
 (x8)            ECO
+eco_revision3   metal-only   +41.8    +85.1    0     +7.3   n/a      0     9,420
+_corrected      ECO, whole
+                sign-off
+eco_revision3   metal-only   +35.8    +88.1    0     +7.0   n/a      0     10,821
+_corrected (x8) ECO, whole
+                sign-off
+revision4_lp    whole        +67.7    +90.8    0     +7.2   0        0     9,295
+                sign-off
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -119,3 +127,20 @@ Records
   rerouted under held wiring, slack before and after, the timing exception
   of ``hreadyout``, the mask list, the proof and bench runs on the routed
   netlists, and pictures.
+- ``eco_revision3_corrected.rst``: revision 3 corrected at both levels, a
+  pending flop on a spare so that every fall of ``hreadyout`` is timed from
+  ``hclk``: spares used, nets rerouted, the new paths' slack in every mode,
+  the window cases in both fabrics on the RTL of 1.3 and of the correction
+  and on the routed netlists, the release of ``hresetn`` with SS and FF
+  delays, and the ``hresetn`` arcs of the hand-off Liberty of 1.3 and of the
+  correction. Its rows give the worst of the three modes at SS from the
+  sign-off runs' timing reports.
+- ``power_lp.rst``: the workload power of ``organza_psl`` at 1.3 split by
+  macro kind, macro clock pin and logic, with each macro clock's enable
+  rate, the reason for revision 4.
+- ``revision4_lp.rst``: revision 4, ``organza_psl_lp``, laid out from
+  synthesis with a clock gate at each macro clock pin: the gates with their
+  loads and slews, the enables' slack, skew and insertion with and without
+  the gates, slack by mode and corner, IR drop, power before and after, the
+  tests of held read data and the late-gate fault case, and a picture with
+  the gates marked.

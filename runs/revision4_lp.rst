@@ -103,16 +103,16 @@ The gates' enables meet setup at their clock pins in every mode. The
 worst slack of each group from the flow's timing after detailed routing
 (SS setup, FF hold, without sign-off's derates) is:
 
-============= ============= ============= =========
+============= ============= ============== =========
 Group         Setup, func   Setup, capture Hold
-============= ============= ============= =========
-Alignment     +119.7 ps     +119.7 ps     +134.9 ps
-History       +369.8 ps     +369.8 ps     +80.3 ps
-RX write      +694.4 ps     +551.1 ps     +96.1 ps
-RX read       +210.1 ps     +401.0 ps     +99.1 ps
-TX write      +285.7 ps     +285.7 ps     +130.4 ps
-TX read       +708.3 ps     +495.8 ps     +106.8 ps
-============= ============= ============= =========
+============= ============= ============== =========
+Alignment     +119.7 ps     +119.7 ps      +134.9 ps
+History       +369.8 ps     +369.8 ps      +80.3 ps
+RX write      +694.4 ps     +551.1 ps      +96.1 ps
+RX read       +210.1 ps     +401.0 ps      +99.1 ps
+TX write      +285.7 ps     +285.7 ps      +130.4 ps
+TX read       +708.3 ps     +495.8 ps      +106.8 ps
+============= ============= ============== =========
 
 No enable needed registering a cycle earlier, and none has an exception.
 Sign-off's slack check, which times the gates' enable checks with the
@@ -164,10 +164,10 @@ The workload is the same run (``+test=workload``) with the same macro
 estimates. ``make power-split LEVEL=organza_psl_lp`` splits the run's power
 as it did for 1.3:
 
-================== ============= ============= =========
+================== ============= ============== =========
 Part               organza_psl   organza_psl_lp Saved
                    (1.3) mW      mW             mW
-================== ============= ============= =========
+================== ============= ============== =========
 Register files     53.81         34.69          19.12
 Alignment SRAMs    36.83         26.44          10.39
 History SRAMs      21.65         6.28           15.37
@@ -175,7 +175,7 @@ Clock tree         6.23          6.00           0.24
 Sequential cells   17.94         17.87          0.07
 Combinational      9.70          9.85           -0.15
 Total              146.17        101.13         45.04
-================== ============= ============= =========
+================== ============= ============== =========
 
 The macro rows include the 33 mW of estimates, which do not change. Each
 gated pin now sees exactly the edges of its enabled cycles (history 13.9%,

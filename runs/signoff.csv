@@ -41,9 +41,24 @@ organza_psl_eco2,max_delays_ns,0.904
 organza_psl_eco2,period_ns,0.904224
 organza_psl_eco2,power_mw,146.085
 organza_psl_eco2,setup_slack_ns,0.04182
-organza_psl_eco2,synth_cells,54731
-organza_psl_eco2,timed_endpoints,74044
-organza_psl_eco2,wire_length_um,553337
+organza_psl_eco2,synth_cells,54870
+organza_psl_eco2,timed_endpoints,74047
+organza_psl_eco2,wire_length_um,553361
+organza_psl_lp,bench_latency_ns,28.16
+organza_psl_lp,bench_throughput_gsps,6.6355
+organza_psl_lp,cell_area_um2,9295
+organza_psl_lp,core_area_um2,42552.1
+organza_psl_lp,die_area_um2,43472.7
+organza_psl_lp,excepted_endpoints,6215
+organza_psl_lp,exceptions,20
+organza_psl_lp,hold_slack_ns,0.007177
+organza_psl_lp,max_delays_ns,0.904
+organza_psl_lp,period_ns,0.904224
+organza_psl_lp,power_mw,101.128
+organza_psl_lp,setup_slack_ns,0.067732
+organza_psl_lp,synth_cells,54904
+organza_psl_lp,timed_endpoints,74130
+organza_psl_lp,wire_length_um,548387
 organza_psl_spare,bench_latency_ns,28.16
 organza_psl_spare,bench_throughput_gsps,6.6355
 organza_psl_spare,cell_area_um2,9420.21
@@ -99,11 +114,11 @@ organza_psl_x8_eco2,exceptions,20
 organza_psl_x8_eco2,hold_slack_ns,0.007034
 organza_psl_x8_eco2,max_delays_ns,0.904
 organza_psl_x8_eco2,period_ns,0.904224
-organza_psl_x8_eco2,power_mw,172.717
+organza_psl_x8_eco2,power_mw,172.718
 organza_psl_x8_eco2,setup_slack_ns,0.035787
-organza_psl_x8_eco2,synth_cells,61808
-organza_psl_x8_eco2,timed_endpoints,84382
-organza_psl_x8_eco2,wire_length_um,694502
+organza_psl_x8_eco2,synth_cells,62070
+organza_psl_x8_eco2,timed_endpoints,84385
+organza_psl_x8_eco2,wire_length_um,694535
 organza_psl_x8_spare,bench_latency_ns,28.16
 organza_psl_x8_spare,bench_throughput_gsps,8.8474
 organza_psl_x8_spare,cell_area_um2,10821.1
