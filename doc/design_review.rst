@@ -406,3 +406,100 @@ rises (see the design plan, Spare cells and revision 3).
        and the run record gives its reason.
      - The ``nets_rerouted`` goal of both spare-cell configurations and
        their run record (``runs/spare_cells.rst``).
+
+Review of revision 3 as released and of the low-power revision
+--------------------------------------------------------------
+
+Row 30 comes from the review of release 1.3 (its constraints, run records
+and interface text). Rows 31 to 36 come from the review of the plan for the
+corrected revision 3 and for revision 4, ``organza_psl_lp`` (see the design
+plan, sections Revision 3 and Revision 4, the low-power block).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Revision 3 of 1.3 drives ``hreadyout`` as the ready flop OR NOT
+       ``hresetn`` and declares the path from ``hresetn`` false because the
+       master is in reset. That holds for the assertion only. At the release
+       ``hreadyout`` falls through one gate, and a fabric whose HREADY is
+       this block's ``hreadyout`` samples the fall at the next ``hclk``
+       edge. The path is untimed, so master and block can take the first
+       address phase differently and a write is lost or done twice. The
+       exception also reaches the hand-off SDC and timing models.
+     - serious
+     - Revision 3 corrected, metal-only: every fall of ``hreadyout`` comes
+       from a pending flop that samples AHB-Lite inputs only (row 31), and
+       the one exception left covers the assertion and the masked release,
+       with a written reason and a bench assertion. The revision 3 views of
+       1.3 are withdrawn.
+     - Sign-off of the corrected revision 3 at both levels. The run record
+       of the correction shows the arcs from ``hresetn`` to ``hreadyout``
+       in the hand-off Liberty of 1.3 and in the corrected one.
+   * - 31
+     - A register loaded from ``hresetn`` to hold ``hreadyout`` high at the
+       first edge samples an asynchronous input. A release just before the
+       edge leaves it metastable, and with a synchronous release nothing
+       times whether it clears at edge 0 or edge 1.
+     - serious
+     - A pending flop without reset loads ``hsel`` AND ``htrans[1]`` while
+       ``hready`` is high. ``hreadyout`` is NOT ``hresetn`` OR the ready
+       flop OR NOT the pending flop. The flop samples only inputs with the
+       2,000 ps budget, and the master drives IDLE in reset, so it is 0 at
+       the release.
+     - The routed-netlist bench with SS and FF cell delays, releasing
+       ``hresetn`` at several points of an ``hclk`` period. The crossings
+       check of the corrected revision 3.
+   * - 32
+     - One clock gate cannot drive a register-file group or an alignment
+       bank. A group's clock has four 25 fF pins and a 6-lane bank three,
+       beyond the largest ICG's table before any wire, and the slew would
+       exceed the clock slew limit.
+     - serious
+     - One ICG for each macro clock pin (6 history, 6 alignment and 16
+       register-file pins at 6 lanes), each beside its pin and sized for the
+       slew limit. The ICGs of a group share its enable.
+     - Clock report and electrical check of ``organza_psl_lp``. Its run
+       record lists each ICG with its load and slew.
+   * - 33
+     - Holding ``hreadyout`` low at edges 2 and 3 whatever happened at
+       edge 1 gives an IDLE two wait states where AHB-Lite wants a
+       zero-wait OKAY.
+     - minor
+     - The pending flop holds ``hreadyout`` low only while a transfer to the
+       block waits.
+     - Bench window cases with an IDLE at each of the first three edges, in
+       both fabrics.
+   * - 34
+     - The plan took the alignment banks as accessed in nearly every cycle.
+       The two banks alternate, a pair word every second sample, so each is
+       accessed in about half the cycles.
+     - minor
+     - Rates and the expected saving recomputed (about 108 mW in all), and
+       the power goal set at 115 mW.
+     - The power run record of ``organza_psl_lp``, split by macro kind with
+       each macro clock's enable rate.
+   * - 35
+     - The corrected revision 3 keeps ID 0x03, so software cannot tell it
+       from the revision 3 of 1.3.
+     - minor
+     - None. The register set and every function that software sees are
+       revision 3's, and software cannot read the ID before the window has
+       passed. The release notes withdraw the views of 1.3 and say why.
+     - Release notes 1.4 and the ID table of the integration notes.
+   * - 36
+     - Write and read rates of a register-file group quoted as fractions of
+       two different clocks gave word rates that no FIFO can sustain, so the
+       expected saving rested on figures that contradict each other.
+     - minor
+     - One word rate for each group of 12 core cycles (6.5 link words with
+       the frame's start and end words), which gives 77% of the link_clk
+       cycles and 54% of the core_clk cycles.
+     - The power run record of ``organza_psl_lp``, which measures each macro
+       clock's enable rate at the workload.

@@ -304,14 +304,20 @@ and interrupt of revision 2 and changes only the AHB-Lite port after
 revision 2. The ID register tells the level and the revision apart, with the
 version in bits [15:8] and ``LANES`` in bits [7:0]:
 
-================== ============ ===================== ============
-Level              Revision 1   Revision 2 and        Revision 3
+================== ============ ===================== ============ ============
+Level              Revision 1   Revision 2 and        Revision 3   Revision 4
                                 spare-cell layout
-================== ============ ===================== ============
-Release            1.0, 1.1     1.2, 1.3              1.3
-``organza_psl``    0x50530106   0x50530206            0x50530306
+================== ============ ===================== ============ ============
+Release            1.0, 1.1     1.2, 1.3              1.4          1.4
+``organza_psl``    0x50530106   0x50530206            0x50530306   0x50530406
+                                                                   (``organza_psl_lp``)
 ``organza_psl_x8`` 0x50530108   0x50530208            0x50530308
-================== ============ ===================== ============
+================== ============ ===================== ============ ============
+
+Revision 3 as released in 1.3 had the same ID as the corrected one of 1.4.
+Software cannot read the ID before the window after ``hresetn`` has passed,
+and every register and function that it sees is the same, so the ID was
+kept (design review, row 35).
 
 Revision 1 ignores IRQ_ENABLE bits 6 and 7, so a driver written for it may
 have set every bit (for example with 0xFFFFFFFF) and clear only bits 0 to 5
@@ -330,14 +336,32 @@ Transfers after hresetn
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When ``hresetn`` rises, the hclk logic stays in reset for two more ``hclk``
-edges, and ``hreadyout`` is low at the first three edges after the rise. A
-master may still start a transfer at those edges when another slave or the
-fabric's default slave drives ``hready`` high. Revision 3 keeps such a
-transfer, holds its data phase and performs it once the hclk logic has left
-reset. It also drives ``hreadyout`` high while ``hresetn`` is low. The
+edges. Revision 3 drives ``hreadyout`` high while ``hresetn`` is low and
+keeps it high after the release for as long as no transfer to the block is
+waiting, so an IDLE gets its zero-wait OKAY. A transfer to the block whose
+address phase is taken while the hclk logic is still in reset is held with
+``hreadyout`` low and performed once that logic has left reset. The
 Organza-PSL interface specification gives the timing under Registers,
 Transfers after hresetn. Software and the chip's reset sequence need no
 change for revision 3.
+
+Release 1.4 corrects revision 3. In 1.3, ``hreadyout`` fell through one
+gate from the rising ``hresetn``, an untimed path, and a fabric that feeds
+the block's own ``hreadyout`` back as HREADY could sample that fall
+differently in the master and in the block. The revision 3 views of 1.3
+are withdrawn and must not be used. In the corrected revision every fall
+of ``hreadyout`` comes from an ``hclk`` register whose inputs are
+``hsel``, ``htrans[1]`` and ``hready``, so the chip times ``hreadyout``
+from ``hclk`` against the port budget as for any AHB-Lite output. The
+gate still joins ``hresetn`` to ``hreadyout``, and the timing models keep
+that combinational arc, since a Liberty model cannot hold an exception. The
+hand-off SDC declares the path false, and the chip's constraints must carry
+that exception too. It is true of every transition on the path: the
+assertion of ``hresetn`` comes while the master is held in reset, and at
+the release the gate's other input holds ``hreadyout`` high, because no
+transfer can be pending while the master drives IDLE in reset. The chip
+must still meet the recovery and removal of ``hresetn`` at its reset
+synchronizer, as for every revision.
 
 Revisions 1 and 2, and so the spare-cell layouts, clear an address phase
 taken at the first or second edge and end its data phase at the fourth edge
@@ -588,6 +612,39 @@ A later metal-only fix uses the spares as revision 3 does:
 The final DEFs of the spare-cell layouts are pinned by checksum like those
 of releases 1.0 to 1.2, so a fix always starts from the layout whose base
 masks were ordered.
+
+Low-power revision
+------------------
+
+``organza_psl_lp`` (revision 4) is a drop-in for ``organza_psl``. Its
+outline, pins and pin order are those of the released ``organza_psl``
+layout, held there by its sign-off, so the chip's floorplan, pin
+assignment and routing to the block stay as they are. The function is that
+of the corrected revision 3, and the ID reads 0x50530406. Software sees no
+other difference.
+
+Each of the 28 macro clock pins is gated by an ICG beside it, enabled only
+in the cycles in which its macro is accessed, and opened by ``scan_en`` so
+that shift and capture clock the macros as before. The clock tree, port
+timing and scan chains are otherwise laid out as in ``organza_psl``. The
+hand-off views of ``organza_psl_lp`` replace those of ``organza_psl``, and
+the chip's timing must be redone with them, since the block inside was
+laid out again.
+
+================================ ================ ==================
+Figure (workload, TT, estimates) ``organza_psl``  ``organza_psl_lp``
+================================ ================ ==================
+Power                            146.2 mW         101.1 mW
+Macros, with the SRAM estimates  112.3 mW         67.4 mW
+Logic                            33.9 mW          33.7 mW
+Static IR drop, VDD / VSS        1.14% / 1.24%    1.25% / 1.15%
+================================ ================ ==================
+
+The ``organza_psl`` figures are those of its sign-off in the 1.3 release
+build, and the ``organza_psl_lp`` figures those of its own sign-off run
+(``runs/revision4_lp.rst``). Both rest on the same workload and on the
+specification's estimates of the SRAMs' own power, so they are estimates.
+The saving grows as traffic falls, since an idle macro's clock stops.
 
 Open items
 ----------

@@ -617,8 +617,27 @@ in the register block:
 * the address-phase registers leave the synchronized reset, and load when
   ``hready`` is high and hold otherwise,
 * the data-phase writes are qualified by the ready flop,
-* ``hreadyout`` becomes the ready flop OR NOT ``hresetn``,
+* a pending flop without reset loads ``hsel`` AND ``htrans[1]`` while
+  ``hready`` is high,
+* ``hreadyout`` becomes NOT ``hresetn`` OR the ready flop OR NOT the pending
+  flop,
 * ID bit 8 goes back to its revision 1 net, which gives version 0x03.
+
+Release 1.3 drove ``hreadyout`` as the ready flop OR NOT ``hresetn`` and
+declared the path from ``hresetn`` false. At the release of ``hresetn`` that
+fall is untimed, and a fabric whose HREADY is the block's own ``hreadyout``
+samples it at the next edge (design review, rows 30 and 31). With the
+pending flop, ``hreadyout`` stays high across the release, since the pending
+flop and the ready flop are both 0 then, and it falls only when a transfer
+to the block is taken while the ``hclk`` logic is still in reset. Every fall
+therefore comes from the pending flop and is timed against the 2 ns output
+budget. An IDLE after the release gets its zero-wait OKAY (row 33). The
+exception left on the gate's input from ``hresetn`` covers the asynchronous
+assertion, while the master is in reset, and the release, whose edge the
+gate masks. A bench on the routed netlists with cell delays releases
+``hresetn`` at points spread over an ``hclk`` period and checks that
+``hreadyout`` stays high. The corrected revision 3 replaces that of 1.3,
+whose views are withdrawn, and keeps ID 0x03 (row 35).
 
 Every new path is in hclk, with its 4 ns period and 2 ns AHB budget. The
 change is made with spare cells only. No cell is added, moved, removed or
@@ -650,9 +669,55 @@ Lanes   Revision 1         Revision 2              Spare-cell layout        Revi
 8       ``organza_psl_x8`` ``organza_psl_x8_eco1`` ``organza_psl_x8_spare`` ``organza_psl_x8_eco2``
 ======= ================== ======================= ======================== =======================
 
-``make signoff`` runs the two chains side by side. Each signs off its first
+Revision 4, ``organza_psl_lp``, is laid out from synthesis and stands in a
+chain of its own.
+
+``make signoff`` runs the three chains side by side. Each signs off its first
 three layouts in turn, holds their final DEFs to ``eco/release_defs.md5``
 (``make check-release-defs``) and then signs off revision 3. The checksums
 of the spare-cell layouts are written by ``make release-checksums`` like
 those of releases 1.0 to 1.2, so revision 3 and every later fix start from
 the layout whose base masks were ordered (design review, row 27).
+
+Revision 4, the low-power block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload, ``organza_psl`` takes 146.1 mW at TT, and 112.3 mW of it
+is in the macros. Their Liberty views charge 1.345 pJ on every edge of a
+macro clock pin whether or not the macro is enabled, and the macro clocks
+run in every cycle, while a history SRAM is accessed in 2 of 12 core
+cycles, an alignment bank in about half and a register-file group in 54%
+to 77% of its clock's cycles. The power run record splits the figure by
+macro kind, clock pin and logic and gives each macro clock's enable rate.
+
+Revision 4 has the function of the corrected revision 3 and gates every
+macro clock pin with an ICG of its own (6 history, 6 alignment and 16
+register-file pins). One ICG cannot drive a group's four pins within the
+clock slew limit (design review, row 32), so each gate stands beside its
+pin at the end of its branch and is sized for that pin's 25 fF. The ICGs
+of a macro group share the enable of that cycle's access (``ce``, ``we`` or
+``re`` of the wrapper), and their test enable is ``scan_en``, so shift and
+capture clock the macros as before. An ICG's clock pin sees the edge
+earlier than the macro's, so its enable has less time than the macro's own
+enable pin. An enable that is late there is registered a cycle earlier in
+the RTL, and none gets a timing exception.
+
+A gated macro keeps its read data while its clock is stopped. The logic
+uses read data in a later cycle than the read in three places, the
+predicted exponent, a FIFO's head word and the alignment read, and a unit
+test checks each of them with the clock stopped.
+
+======================= ==================================================
+Item                    Revision 4
+======================= ==================================================
+Level                   ``organza_psl_lp``, ``LANES`` = 6, 20 macros
+Sources                 the frozen RTL with the patches of revisions 2, 3
+                        and 4 applied to a copy (``make lp-sources``)
+Footprint               outline, pins and pin order of ``organza_psl``
+                        revision 1, held by a frozen table
+Clock trees             skew 80 ps or less and insertion 350 ps or less on
+                        each fast domain, controller and ICG included
+ID                      0x50530406
+Power goal              115 mW or less on the same workload and macro
+                        estimates (about 108 mW expected)
+======================= ==================================================

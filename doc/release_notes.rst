@@ -1,3 +1,149 @@
+Organza-PSL release 1.4
+=======================
+
+Release 1.4 holds the corrected revision 3 of both levels,
+``organza_psl_eco2`` and ``organza_psl_x8_eco2``, and revision 4,
+``organza_psl_lp``, the 6-lane block with clock gating of its macros. The
+revision 3 views of release 1.3 are withdrawn and must not be used. The
+corrected revision 3 keeps ID 0x50530306 and 0x50530308, and revision 4
+reads 0x50530406.
+
+Run records: ``runs/eco_revision3_corrected.rst``, ``runs/power_lp.rst``
+and ``runs/revision4_lp.rst``.
+
+Revision 3 corrected
+--------------------
+
+Revision 3 of 1.3 drove ``hreadyout`` as the ready flop OR NOT ``hresetn``
+and declared the path from ``hresetn`` to ``hreadyout`` false, since the
+master is held in reset. That is true of the assertion only. At the
+release, ``hreadyout`` fell through one gate, untimed, and a fabric whose
+HREADY is the block's own ``hreadyout`` samples that fall at the next
+``hclk`` edge. Master and block could then take the first address phase
+differently, and a write was lost or done twice (design review, row 30).
+The exception also stood in the hand-off SDC, so the chip could not time
+the path either.
+
+In the corrected revision a pending flop without reset loads ``hsel`` AND
+``htrans[1]`` while ``hready`` is high, and ``hreadyout`` is NOT
+``hresetn`` OR the ready flop OR NOT the pending flop. No register samples
+``hresetn`` itself (row 31). ``hreadyout`` stays high across the release
+and after it while nothing is pending, so an IDLE gets its zero-wait OKAY
+(row 33). It falls only when a transfer to the block is taken while the
+``hclk`` logic is still in reset, from the pending flop and timed against
+the 2 ns output budget, and the transfer is then performed. The exception
+left on the path from ``hresetn`` covers its assertion and its release,
+which the gate masks. The ID is unchanged (row 35).
+
+- The change is again metal-only on the pinned spare-cell layouts. It uses
+  9 spares of the AHB clusters, the pending flop among them, and reroutes
+  25 and 27 nets (goals 25 and 27, counted from the change's netlist). No
+  cell is added, moved, removed or resized, and the masks that differ from
+  the spare-cell layout are M2 to M6 and V1 to V5 at 6 lanes, M2 to M7 and
+  V1 to V6 at 8.
+- The reset-window cases run with HREADY from another slave and with HREADY
+  equal to the block's own ``hreadyout``, with an IDLE, a write and a read
+  at each of the first three edges, and check ``hreadyout`` at every edge.
+  They fail on the RTL of 1.3 with 108 errors and pass on the corrected RTL
+  and on both routed netlists.
+- On the routed blocks with SS and FF cell delays, ``hresetn`` is released
+  at 24 points around an ``hclk`` edge with nothing pending, and
+  ``hreadyout`` stays high across every release. With the gate of 1.3 put
+  back it falls at every one.
+- The hand-off Liberty of 1.3 and of the corrected revision both keep the
+  combinational arc from ``hresetn`` to ``hreadyout``, since a timing model
+  cannot hold an exception. The hand-off SDC declares it false, and the
+  integration notes say what the chip must time.
+
+Revision 4, organza_psl_lp
+--------------------------
+
+At the workload, 76.3 mW of the 146.2 mW of ``organza_psl`` went into the
+macro clock pins, which were clocked in every cycle, and 44.7 mW of that in
+cycles without an access (``runs/power_lp.rst``). Revision 4 gives each of
+the 28 macro clock pins an ICG of its own beside the pin, enabled by its
+macro's access and opened by ``scan_en`` for test. It is a drop-in for
+``organza_psl``, with the same outline, pins and pin order, and the
+function of the corrected revision 3.
+
+=============================== ================= ===================
+Workload power at TT            ``organza_psl``   ``organza_psl_lp``
+=============================== ================= ===================
+Register files (8)              53.81 mW          34.69 mW
+Alignment SRAMs (6)             36.83 mW          26.44 mW
+History SRAMs (6)               21.65 mW          6.28 mW
+Logic                           33.87 mW          33.72 mW
+Total (goal 115 mW)             146.17 mW         101.13 mW
+=============================== ================= ===================
+
+The macro rows include the specification's 33 mW of estimates, which do not
+change. The plan expected about 108 mW from the rates of sustained traffic.
+The workload is idle for about a sixth of its length, and the gates recover
+that part too.
+
+- The sources are ``eco/revision4.patch`` and ``eco/revision4_tests.patch``
+  on top of revisions 2 and 3 (``make lp-sources``). ``rtl/``, ``tb/`` and
+  every released netlist and DEF are unchanged.
+- Unit tests check the three places where read data is used after the read
+  with the macro clock stopped (``make lp-unit``), and fail on macro models
+  that lose their output (``make lp-unit-negative``). With one gate enabled
+  a cycle late all twelve runs of the testbench fail (``make lp-fault``).
+- The block was laid out again from synthesis on the floorplan of
+  ``organza_psl``. Each gate is an ICGx5 within 4 um of its pin, with 31 to
+  34 ps of slew at TT. Skew and insertion, gates included, are 24.9 and
+  269.1 ps on ``core_clk`` and 39.1 and 195.6 ps on ``link_clk``.
+
+Builds
+------
+
+- ``make signoff`` builds three chains side by side (each lane count from
+  revision 1 to revision 3, and revision 4 from synthesis) and signs off
+  nine levels. The final DEFs of the corrected revision 3 and of revision 4
+  join ``eco/release_defs.md5`` and are checked after they are built.
+- ``make handoff`` writes the views of the corrected revision 3 at both
+  levels and of revision 4.
+- CI adds revision 4's sources, lock, design and bench, its unit tests and
+  the late-gate fault case.
+
+Sign-off figures
+----------------
+
+Each new level gave SIGNOFF PASS in a whole sign-off run of its own, with
+its own checks passing too. The release build from a clean checkout over
+all nine levels has not been run yet (see Open items).
+
+===================================== ============ ============ ============
+Figure                                rev. 3, 6    rev. 3, 8    rev. 4
+===================================== ============ ============ ============
+Setup slack at SS, worst mode         +41.8 ps     +35.8 ps     +67.7 ps
+Hold slack at FF                      +7.3 ps      +7.0 ps      +7.2 ps
+Workload power at TT                  146.1 mW     172.7 mW     101.1 mW
+Static IR drop, worst rail            1.24%        1.69%        1.25%
+Coverage, lines                       99.5%        99.5%        99.5%
+Mutants caught, all and control       93.3%, 95%   90%, 95%     96.7%, 95%
+===================================== ============ ============ ============
+
+Open items
+----------
+
+- The release build, ``make signoff`` with the release bars from a clean
+  checkout, has not been run for 1.4. It builds the three chains and signs
+  off nine levels, which at the rate of the 1.3 build (187 minutes for
+  eight) needs about three and a half hours. Its record, and with it the
+  check that the whole build stays within about four hours, are still to
+  come.
+- The SRAM and register-file views are typical-only, so timing through the
+  macros and the power figures are estimates, derated by 10% in timing.
+- The corrected revision 3 relies on the master driving IDLE while
+  ``hresetn`` is low, as AHB-Lite requires. A master that starts a
+  transfer to the block during reset leaves the pending flop set at the
+  release, and ``hreadyout`` would then fall through the untimed gate.
+- The pending flop of the corrected revision 3 is a spare flop and is on
+  no scan chain.
+- ``flow/cts_gated.tcl`` repeats the clock-tree stage of ``organza_psl``
+  with the gates added, so that the released levels' stage script stays
+  unchanged. A fix to one must be made in both.
+
 Organza-PSL release 1.3
 =======================
 

@@ -410,39 +410,54 @@ and the register unit testbench, in the copy ``build/eco2/src`` made by
 The other runs of the top-level testbench drive ``hready`` from the block's
 own ``hreadyout``, so no master ever starts a transfer while the block holds
 it low, and the fault of revisions 1 and 2 never showed. The case
-``+test=resetwindow`` models an AHB-Lite fabric instead. Its ``hready``
-comes from the slave of the current data phase, and a default slave that is
-always ready stands in when there is none, so ``hready`` is high at the
-first edges after ``hresetn`` rises.
+``+test=resetwindow`` runs the window after the release of ``hresetn`` in
+two fabrics. In the first, ``hready`` comes from the slave of the current
+data phase, and a default slave that is always ready stands in when there
+is none, so ``hready`` is high at the first edges after ``hresetn`` rises.
+In the second, ``hready`` is the block's own ``hreadyout``, as with a single
+slave.
 
 ================================ ========================================================
 Case                             How ``resetwindow`` checks it
 ================================ ========================================================
 ``hreadyout`` in reset           High for as long as ``hresetn`` is low.
-Write at the first three edges   A write with its address phase at the first, second and
-                                 third ``hclk`` edge after the rise is performed.
+``hreadyout`` after the release  Checked at edges 1 to 5 in both fabrics. It must stay
+                                 high until a transfer to the block is taken, and no
+                                 fall may come before the first address phase.
+IDLE at the first three edges    A zero-wait OKAY.
+Write at the first three edges   A write with its address phase at the first, second or
+                                 third ``hclk`` edge after the rise is performed once,
+                                 with data of its own at each edge.
 Read at the first three edges    A read at each of those edges returns the register it
                                  addresses.
 ID                               0x50530306 at 6 lanes and 0x50530308 at 8.
 ================================ ========================================================
 
 The case runs at both lane counts. The unit testbench of the register
-block, ``tests/unit/regs``, covers the kept address phase and the data-phase
-writes qualified by the ready flop. ``make netlist-bench`` runs the
-top-level testbench on the routed netlist of a level; at revision 3 it runs
-``resetwindow`` and ``regs,irqdone``, and ``make netlist-bench-revision2``
-runs revision 3's ``resetwindow`` on the routed netlist of revision 2, where
-it must fail. ``make netlist-bench-negative`` must fail on a netlist with
-the input of one ``hrdata`` port buffer tied low. The top bench cannot see
-the ready flop's qualification of the writes, since a write repeated at the
-third edge carries the same data; the unit bench's wait-state monitor is the
-test of it.
+block, ``tests/unit/regs``, covers the kept address phase, the pending flop
+and the data-phase writes qualified by the ready flop. ``make rtl-bench``
+runs ``resetwindow`` on the patched RTL in Verilator and the simulator, and
+``make rtl-bench-1-3`` runs it on the RTL of release 1.3
+(``eco/revision3_1_3_rtl.patch``), where it must fail in both.
+``make netlist-bench`` runs the top-level testbench on the routed netlist of
+a level. At revision 3 it runs ``resetwindow`` and ``regs,irqdone``, and
+``make netlist-bench-revision2`` runs revision 3's ``resetwindow`` on the
+routed netlist of revision 2, where it must fail.
+``make netlist-bench-negative`` must fail on a netlist with the input of
+one ``hrdata`` port buffer tied low.
+
+``make hreadyout-release`` cuts the cone of ``hreadyout`` out of the routed
+netlist with its SS and FF delays and releases ``hresetn`` at 24 points
+around an ``hclk`` edge with nothing pending. ``hreadyout`` must stay high
+across every release, and the same cone with the gate of release 1.3 must
+fail at both corners.
 
 ========================== ====================================== ==============
 Design                     ``resetwindow``                        Must
 ========================== ====================================== ==============
-Revision 2, RTL            34 errors at 6 and at 8 lanes          fail
-Revision 2, routed netlist 34 errors at 6 and at 8 lanes          fail
+Revision 2, routed netlist 157 errors at 6 lanes                  fail
+Release 1.3 revision 3,    108 errors at 6 and at 8 lanes, in     fail
+RTL                        both simulators
 Revision 3, RTL            passes at 6 and 8 lanes                pass
 Revision 3, routed netlist passes at 6 and 8 lanes                pass
 ========================== ====================================== ==============
@@ -474,8 +489,38 @@ and V1 to V6 at 8 lanes. ``make mask-list-negative``
 runs it on a copy of the GDS with one cell moved by one site, which must
 fail.
 
-``make check-release-defs`` holds the final DEFs of revision 1, revision 2
-and the spare-cell layouts to their checksums in ``eco/release_defs.md5``,
-and fails on a level whose DEF has no checksum there. Within
-``make signoff`` it runs on each chain after the spare-cell layout and
-before revision 3 is built.
+``make check-release-defs`` holds the final DEFs of revision 1, revision 2,
+the spare-cell layouts, revision 3 and revision 4 to their checksums in
+``eco/release_defs.md5``, and fails on a level whose DEF has no checksum
+there. Within ``make signoff`` it runs on each chain after the spare-cell
+layout and before revision 3 is built, and again on each of revisions 3 and
+4 once it is built.
+
+Revision 4
+----------
+
+Revision 4 gates each macro clock pin with an ICG enabled by that macro's
+access. A gated macro must hold its read data while its clock is stopped,
+and the logic uses read data after the read in three places. Each has a
+unit testbench in ``tests/unit/lp_hold`` (``make lp-unit``), run in
+Verilator and the simulator on the revision 4 sources, which also checks
+that every macro clock edge falls in a cycle with its enable set.
+
+=================== ================================================== ================================
+Testbench           Place                                              Held-data reads counted
+=================== ================================================== ================================
+``tb_requant_hold`` predicted exponent, decoded from the history SRAM  predictions made with the clock
+                    in the cycle after the header                      stopped
+``tb_fifo_hold``    RX FIFO head word, taken by the deframer when its  words taken after two or more
+                    word stage frees                                   stopped cycles
+``tb_align_hold``   alignment read, loaded a cycle after the read      reads followed by idle cycles
+=================== ================================================== ================================
+
+``make lp-unit-negative`` runs them with macro models that invert their
+output once the clock stops, and every run must fail. ``make lp-fault``
+applies ``eco/revision4_fault.patch``, which enables the gate of lane 0's
+history SRAM a cycle late, and the top-level testbench must fail. The top
+testbench itself runs on the revision 4 sources with the ID 0x50530406
+(``eco/revision4_tests.patch``), and ``make equivalence-routed`` proves the
+routed netlist against the revision 4 sources, with a fault case at
+``tx_data[0]`` (``make equivalence-routed-negative``).
