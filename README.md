@@ -8,90 +8,76 @@ stream from the chip upstream, requantizes the result and forwards it on a
 at two levels from the same RTL: `organza_psl` with `LANES` = 6 and 20 SRAM
 macros, and the derivative `organza_psl_x8` with `LANES` = 8 and 24 macros.
 Every chip of one chain must use the same level, because the link format
-depends on the lane count. Release 1.3 holds two layouts at each level: the
-spare-cell layouts (`organza_psl_spare`, `organza_psl_x8_spare`), which are
-revision 2 with spare cells placed into its routed layout and from which the
-base masks are made, and revision 3 (`organza_psl_eco2`,
-`organza_psl_x8_eco2`), which keeps an AHB-Lite transfer started while the
-hclk logic leaves `hresetn` and is made on the spare-cell layouts with metal
-and via masks alone.
+depends on the lane count. Release 1.4 holds the corrected revision 3 of
+both levels (`organza_psl_eco2`, `organza_psl_x8_eco2`), made on the
+spare-cell layouts with metal and via masks alone, and revision 4,
+`organza_psl_lp`, a drop-in for `organza_psl` with a clock gate at each
+macro clock pin, laid out again from synthesis. The revision 3 views of
+release 1.3 are withdrawn.
 
 ![Routed layout of organza_psl](doc/layout.png)
 
 ## Status
 
-Release 1.3 is **signed off**: the spare-cell layouts and revision 3 of both
-levels. The release build from a clean checkout of commit `199058d`
-(fast-forwarded to `72cb54e`, which adds two recorded figures to
-[runs/signoff.csv](runs/signoff.csv), before its sign-off runs started),
-`make signoff` with the release bars, built all eight layouts, held the
-final DEFs of releases 1.0, 1.1 and 1.2 and of both spare-cell layouts to
-their checksums before building revision 3, gave SIGNOFF PASS at all eight
-levels with the lock and record checks passed, and exited 0 after
-187 minutes. The hand-off views of the four new levels passed their
-checks. The figures below come from that build; the spare cells are
-recorded in [runs/spare_cells.rst](runs/spare_cells.rst), revision 3 in
-[runs/eco_revision3.rst](runs/eco_revision3.rst), and the release in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.4 has **no release record yet**. Each of its three new levels was
+built from the committed scripts and gave SIGNOFF PASS in a whole sign-off
+run of its own with `--record`, on 24 December 2026, from the working
+checkout (build folder of the 1.3 release build, with the released layouts
+held to their checksums): `organza_psl_lp` at commit `4ddfa42`,
+`organza_psl_eco2` and `organza_psl_x8_eco2` with the same sources and
+scripts. Their own checks passed as well, and so did `make handoff`,
+`make handoff-compare` and `make handoff-check` on the three levels, whose
+negatives failed as they must. The release build, a clean
+`make signoff` with the release bars over all nine levels, has not been
+run, so the six levels that stay from 1.2 and 1.3 rest on the 1.3 release
+build ([runs/release_1_3.rst](runs/release_1_3.rst)) and the whole
+nine-level build is not yet shown to pass or to fit in about four hours.
+The figures below come from the three sign-off runs; the corrected revision
+3 is recorded in
+[runs/eco_revision3_corrected.rst](runs/eco_revision3_corrected.rst),
+revision 4 in [runs/revision4_lp.rst](runs/revision4_lp.rst) and the power
+reason for it in [runs/power_lp.rst](runs/power_lp.rst).
 
-Nothing is open at any level, so there is no `signoff/pending` list.
+Nothing is open in any sign-off run, so there is no `signoff/pending` list.
 Setup and hold are estimates where a path touches an SRAM macro, since the
-macros' timing views are typical-only and are derated by 10%; the worst path
-of each row below runs from a port or a flip-flop to a flip-flop.
+macros' timing views are typical-only and are derated by 10%, and power and
+IR drop rest on the specification's estimates of the SRAMs' own power.
 
-Revision 3, the product of release 1.3:
-
-| Target (specification) | `organza_psl_eco2` (6 lanes) | `organza_psl_x8_eco2` (8 lanes) | Met |
-|---|---|---|---|
-| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode (estimate on paths through the SRAMs) | +41.8 ps (func) | +35.8 ps (capture) | yes |
-| Hold at FF and SS, 8 ps uncertainty (estimate on paths through the SRAMs) | +7.3 ps (FF) | +7.0 ps (FF) | yes |
-| Throughput, one sum per lane per core cycle | 6.6355 G sums/s | 8.8474 G sums/s | yes |
-| Latency RX header to TX header (limit 37.061 ns) | 28.16 ns | 28.16 ns | yes |
-| Skew per domain (limit 80 ps) | core_clk 32.7, link_clk 14.5, hclk 5.8 ps | core_clk 44.8, link_clk 10.6, hclk 3.8 ps | yes |
-| Insertion delay, controller included (limit 350 ps); TX port registers (plan 230 ps) | core_clk 268.6, link_clk 167.8 ps; TX 162.7 ps | core_clk 305.7, link_clk 174.9 ps; TX 173.3 ps | yes |
-| SLVT share (limit 32%), routed database | 3.08% of cells | 6.94% of cells | yes |
-| Static IR drop per rail (limit 2%) | VDD 1.14%, VSS 1.24% | VDD 1.69%, VSS 1.60% | yes |
-| Coverage, mutants (patched RTL) | lines 99.5%, branches 98.6%; mutants 96.7%, control 95% | lines 99.5%, branches 98.8%; mutants 93.3%, control 95% | yes |
-| Power (workload, typical, SRAMs estimated) | 146.1 mW | 172.7 mW | — |
-| Throughput and latency goals | 6.635 G sums/s; 37.061 ns | 8.847 G sums/s; 37.061 ns | yes |
-| Scan: 16 chains within 5% | 700 to 707 flops, 33 lockup latches; shift simulation of the routed netlist passes | 794 to 801 flops, 33 lockup latches; shift simulation passes | yes |
-| Clock controllers in capture, routed netlist with SS and FF delays | exactly two pulses, no partial pulse | the same | yes |
-| Placed instances, planned size held within 5% | planned 70,400, measured 71,196 | planned 81,200, measured 82,004 | yes |
-| Metal-only change against the spare-cell layout ([frozen] base layers, pins, pin order, outline; goals) | base layers, pins, pin order and outline unchanged; 0 cells added, moved, removed or resized; 18 nets rerouted (goal at most 18, the nets whose pins the change moves) | the same; 20 nets rerouted (goal at most 20) | yes |
-| Masks that differ from the spare-cell layout (`make mask-list`) | M2 to M6, V1 to V5 | M2 to M7, V1 to V6 | yes |
-| Routed netlist against the patched RTL | proved equal; the fault case (spare NAND of `hreadyout` made a NOR) fails at `hreadyout` | the same | yes |
-| Bench `+test=resetwindow` on the routed netlist | passes; revision 3's bench fails on revision 2's routed netlist (34 errors) | the same | yes |
-| DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | the same | yes |
-
-The spare-cell layouts have the function of revision 2 and the figures of
-its table in [runs/release_1_2.rst](runs/release_1_2.rst), apart from these:
-
-| Figure | `organza_psl_spare` (6 lanes) | `organza_psl_x8_spare` (8 lanes) | Met |
-|---|---|---|---|
-| Spare clusters (beside the AHB registers, grid pitch) | 64 (10, 54 at 23.13 um) | 74 (10, 64 at 21.52 um) | — |
-| Against revision 2 ([frozen] placement, pins, pin order, outline; goals) | unchanged; 0 cells moved, 0 removed, 704 added (goal 704); 95 nets rerouted (goal at most 95) | unchanged; 0 moved, 0 removed, 814 added (goal 814); 123 nets rerouted (goal at most 123) | yes |
-| Setup and hold (as revision 2) | +41.8 ps (func); +7.3 ps (FF) | +35.8 ps (capture); +7.0 ps (FF) | yes |
-| Placed instances, planned size held within 5% | 71,196 (planned 70,400) | 82,004 (planned 81,200) | yes |
-| Scan flops on the chains | all but the 64 spare flops; chains 700 to 707 | all but the 74 spare flops; chains 794 to 801 | yes |
-| Routed netlist against revision 2's patched RTL | proved equal; the fault case fails at `hrdata[9]` | the same | yes |
-| Static IR drop, power | VDD 1.14%, VSS 1.24%; 146.1 mW | VDD 1.69%, VSS 1.60%; 172.7 mW | yes |
+| Target (specification) | `organza_psl_eco2` (6 lanes) | `organza_psl_x8_eco2` (8 lanes) | `organza_psl_lp` (6 lanes) | Met |
+|---|---|---|---|---|
+| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +41.8 ps (func) | +35.8 ps (capture) | +67.7 ps (capture) | yes |
+| Hold at FF and SS, 8 ps uncertainty | +7.3 ps (FF) | +7.0 ps (FF) | +7.2 ps (FF) | yes |
+| Throughput, one sum per lane per core cycle; latency (limit 37.061 ns) | 6.6355 G sums/s; 28.16 ns | 8.8474 G sums/s; 28.16 ns | 6.6355 G sums/s; 28.16 ns | yes |
+| Skew per domain (limit 80 ps) | core_clk 32.7, link_clk 14.5, hclk 5.8 ps | core_clk 44.7, link_clk 10.6, hclk 3.8 ps | core_clk 24.9, link_clk 39.1, hclk 3.6 ps, macro clock gates included | yes |
+| Insertion delay, controller included (limit 350 ps); TX port registers (plan 230 ps) | core_clk 268.6, link_clk 167.8 ps; TX 162.7 ps | core_clk 305.6, link_clk 174.9 ps; TX 173.3 ps | core_clk 269.1, link_clk 195.6 ps; TX 175.1 ps | yes |
+| Static IR drop per rail (limit 2%) | VDD 1.14%, VSS 1.24% | VDD 1.69%, VSS 1.60% | VDD 1.25%, VSS 1.15% | yes |
+| Power (workload, TT, SRAMs estimated); goal of `organza_psl_lp` 115 mW | 146.1 mW | 172.7 mW | 101.1 mW (146.2 mW for `organza_psl`) | yes |
+| Coverage, mutants (patched RTL) | lines 99.5%, branches 98.6%; mutants 93.3%, control 95% | lines 99.5%, branches 98.8%; mutants 90%, control 95% | lines 99.5%, branches 98.6%; mutants 96.7%, control 95% | yes |
+| Scan: 16 chains within 5%; shift simulation of the routed netlist | 700 to 707 flops, all but the 64 spare flops; passes | 794 to 801 flops, all but the 74 spare flops; passes | 700 to 701 flops; passes | yes |
+| Placed instances, planned size held within 5% | 71,196 (planned 70,400) | 82,004 (planned 81,200) | 70,498 (planned 70,400) | yes |
+| Footprint | metal-only on the spare-cell layout: 0 cells added, moved, removed or resized; 25 nets rerouted (goal 25); masks M2 to M6, V1 to V5 | the same; 27 nets rerouted (goal 27); masks M2 to M7, V1 to V6 | outline, pins and pin order of `organza_psl` (frozen check) | yes |
+| Routed netlist against the patched RTL, with its fault case | proved equal; the fault case fails at `hreadyout` | the same | proved equal; the fault case fails at `tx_data[0]` | yes |
+| `hreadyout` after `hresetn`: window cases in both fabrics; release at 24 points with SS and FF delays | pass on RTL and routed netlist, fail on the RTL of 1.3 (108 errors); `hreadyout` high across every release | the same | window cases pass on RTL and netlists | yes |
+| DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | the same | the same | yes |
 
 The own checks are those of `make signoff-level`: the clock report
 (`make clock-report`), the targets on the routed database
 (`make targets TARGETS_PLACED=build/LEVEL/be/10_eco.def`), the scan shift
 of the routed netlist
-(`make scan-shift SCAN_DB=build/LEVEL/be/10_eco.odb`), the clock
-controllers with SS and FF delays (`make occ-sdf`), the proof of the routed
-netlist against the patched RTL with its fault case
-(`make equivalence-eco`, `make equivalence-eco-negative`) and, for revision
-3, the mask list with its fault case (`make mask-list`,
-`make mask-list-negative`) and the netlist bench (`make netlist-bench`,
-`make netlist-bench-revision2`), each with `LEVEL=` the level.
+(`make scan-shift SCAN_DB=build/LEVEL/be/10_eco.odb`) and the clock
+controllers with SS and FF delays (`make occ-sdf`). The later levels add
+the proof of the routed netlist against the patched sources with its fault
+case (`make equivalence-eco`, and `make equivalence-routed` for revision 4,
+each with a `-negative` target). Revision 3 adds the mask list
+(`make mask-list`), the netlist bench (`make netlist-bench`,
+`make netlist-bench-revision2`), the release of `hresetn` with cell delays
+(`make hreadyout-release`) and the window cases on the RTL of both
+revisions (`make rtl-bench`, `make rtl-bench-1-3`). Revision 4 adds the
+floorplan check. Each takes `LEVEL=` the level.
 
-Revision 1 and revision 2 of each level keep their own figures, in the
-release records [runs/release_1_0.rst](runs/release_1_0.rst),
-[runs/release_1_1.rst](runs/release_1_1.rst) and
-[runs/release_1_2.rst](runs/release_1_2.rst) and in their rows of
+Revisions 1 and 2 and the spare-cell layouts keep their figures, in the
+release records [runs/release_1_0.rst](runs/release_1_0.rst) to
+[runs/release_1_3.rst](runs/release_1_3.rst) and in their rows of
 [runs/signoff.csv](runs/signoff.csv).
 
 Size: the specification estimated about 50,000 placed instances at 8 lanes
@@ -110,8 +96,9 @@ the sizing rule. The derivative changes only how the lane count is chosen:
 ([designs/organza_psl_x8.json](designs/organza_psl_x8.json)) sets 8, and the
 6-lane netlist synthesized after that change is byte for byte that of 1.0.
 From there on an RTL change needs a reason from a report, a review or a
-failing test. Revisions 2 and 3 leave the frozen RTL, testbench, tests and
-flow scripts as they are. Revision 2's changes are the patch
+failing test, and the testbench is frozen too. Revisions 2 to 4 leave the
+frozen RTL, testbench, tests and the released levels' flow scripts as they
+are. Revision 2's changes are the patch
 [eco/revision2.patch](eco/revision2.patch), which `make eco-sources` applies
 to a copy in `build/eco1/src`, and the ECO stage
 [eco/functional.tcl](eco/functional.tcl) on each level's routed database.
@@ -121,6 +108,12 @@ The spare cells are placed by [eco/spares.tcl](eco/spares.tcl) on revision
 applies after revision 2's patch to a copy in `build/eco2/src`, and the
 metal-only stage [eco/revision3.tcl](eco/revision3.tcl) on the spare-cell
 layout, with its timing exception [eco/revision3.sdc](eco/revision3.sdc).
+Revision 4's changes are [eco/revision4.patch](eco/revision4.patch) and its
+tests [eco/revision4_tests.patch](eco/revision4_tests.patch), which
+`make lp-sources` applies after those of revisions 2 and 3 to a copy in
+`build/lp/src`, and its own floorplan and clock-tree stages
+([flow/floorplan_kept.tcl](flow/floorplan_kept.tcl),
+[flow/cts_gated.tcl](flow/cts_gated.tcl)).
 
 ## Documents
 
@@ -134,7 +127,7 @@ layout, with its timing exception [eco/revision3.sdc](eco/revision3.sdc).
 - [doc/test_plan.rst](doc/test_plan.rst): what each test checks.
 - [doc/test_protocol.rst](doc/test_protocol.rst): the clock controllers'
   protocol for the tester.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.3.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.4.
 - [runs/](runs/): the table of runs and the records of runs that decided
   something.
 
@@ -147,53 +140,60 @@ The test command is
 which runs the model tests at 6 and 8 lanes and the unit tests, the
 sign-off checks on the sources (lock, design, bench, mutants and coverage of
 `organza_psl`; lock, design and bench of `organza_psl_x8`), the patches of
-revisions 2 and 3 applied to copies of the sources with the lock, design and
-bench of `organza_psl_eco1` and `organza_psl_eco2` on them, the 6-lane flow
+revisions 2, 3 and 4 applied to copies of the sources with the lock, design
+and bench of `organza_psl_eco1`, `organza_psl_eco2` and `organza_psl_lp` on
+them, revision 4's unit tests of held read data with their fault case and
+its testbench with one clock gate enabled a cycle late, the 6-lane flow
 through placement, the equivalence proofs of its synthesized netlist and of
 its legalized placement (scan flops, chains and port buffers, with `scan_en`
 at 0 and the scan outputs left out, and a fault case that must fail), the
 early sign-off on the placed design, the floorplan check and its fault case,
 and the derivative's flow through placement with its floorplan check and
 early sign-off. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it. A clean run of commit `935edc5` with an empty
-HOME took 19 minutes (22 passed).
+what it needs and calls it. A clean clone of commit `4ddfa42` with an empty
+HOME gave 27 passed, 0 failed, in 26 minutes while two sign-off runs shared
+the machine (the previous clean run, of 22 checks on an idle machine, took
+19 minutes).
 
 The routed databases, and with them everything of revision 2, the spare-cell
-layouts and revision 3 beyond their sources (the layout stages, the proofs
-of the routed netlists, the netlist bench, the mask list and the sign-off
-runs), are built only by `make signoff`, as are the mutants and coverage of
-the derivative and of every later level.
+layouts and revisions 3 and 4 beyond their sources (the layout stages, the
+proofs of the routed netlists, the netlist bench, the release of `hresetn`
+with cell delays, the mask list, the clock-gate picture and the sign-off
+runs with their power figures), are built only by `make signoff`, as are the
+mutants and coverage of the derivative and of every later level.
 
 Every target takes the level as `LEVEL=organza_psl` (the default, in
 `build/flow`, `build/be` and so on) or one of `organza_psl_x8`,
 `organza_psl_eco1`, `organza_psl_x8_eco1`, `organza_psl_spare`,
-`organza_psl_x8_spare`, `organza_psl_eco2` and `organza_psl_x8_eco2`, each
-in `build/LEVEL`. Each later level starts from the final database of the
-one before it: revision 2 from revision 1, the spare-cell layout from
-revision 2, and revision 3 from the spare-cell layout.
+`organza_psl_x8_spare`, `organza_psl_eco2`, `organza_psl_x8_eco2` and
+`organza_psl_lp`, each in `build/LEVEL`. Each later level but revision 4
+starts from the final database of the one before it: revision 2 from
+revision 1, the spare-cell layout from revision 2, and revision 3 from the
+spare-cell layout. Revision 4 is laid out from synthesis.
 
 `make signoff` covers everything, in two steps. First it builds the
-layouts from the committed files, the two lane counts side by side, each as
-a chain: revision 1 (synthesis, floorplan, grid, scan, placement, clock
+layouts from the committed files in three chains side by side. Each lane
+count is a chain: revision 1 (synthesis, floorplan, grid, scan, placement, clock
 trees, routing, fill, the ECO round and the GDS, and the feed points), then
 revision 2, then the spare-cell layout, and only after their final DEFs
 equal the checksums in [eco/release_defs.md5](eco/release_defs.md5)
-(`make check-release-defs`), revision 3. Then it signs off all eight levels
+(`make check-release-defs`), revision 3, whose DEF is checked too. The
+third chain is revision 4, from synthesis to GDS, whose DEF is checked as
+well. Then it signs off all nine levels
 by `make signoff-level`, two at a time where memory and swap exceed 80 GB
 (`SIGNOFF_PARALLEL`), each with its sign-off configuration and our own
 checks: clock report, targets, scan shift on the routed netlist, the clock
 controllers with SS and FF delays, and for the later levels the proof of
-the routed netlist against the patched RTL with its fault case. Revision 3
-adds the mask list and its fault case and the netlist bench, which must
-pass on revision 3 and fail on revision 2. Each level logs to
-`build/signoff_logs`. It exits 0 only when every step of all eight passed.
+the routed netlist against the patched RTL with its fault case, and the
+checks that each revision adds (above). Each level logs to
+`build/signoff_logs`. It exits 0 only when every step of all nine passed.
 `make signoff-level LEVEL=...` still signs off any one level.
 `runs/signoff.csv` is written by a sign-off run of its own with `--record`,
 since the release bars compare with it.
 
 Every view is rebuilt from the committed files by `make signoff` followed by
-`make handoff`, which without a level writes the views of the spare-cell
-layouts and of revision 3 at both levels (GDS, LEF, the nine Liberty models
+`make handoff`, which without a level writes the views of this release,
+revision 3 at both levels and revision 4 (GDS, LEF, the nine Liberty models
 of three modes at SS, TT and FF, the netlist, the SPEF of each corner, the
 stand-alone SDC of each mode and the scan chains as a table and a DEF
 SCANCHAINS section) into the `handoff` folder of each level's build folder.
@@ -204,7 +204,10 @@ chains traced in the hand-off netlist. Other targets: `make model`
 (protocol models, outside CI), `make synth`, `make place`,
 `make equivalence-placed`, `make occ-sdf`, `make eco-images`,
 `make spare-images`, `make eco2-images`, `make mask-list`,
-`make netlist-bench` and `make ir-split` (the IR drop by part of the grid).
+`make netlist-bench`, `make ir-split` (the IR drop by part of the grid),
+`make lp-images` (revision 4 with its clock gates marked) and
+`make power-split` (the workload power by macro kind, macro clock pin and
+logic, from a level's sign-off run).
 
 Required tools: the installed `signoff` command (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), Verilator, Yosys, OpenROAD and
