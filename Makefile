@@ -243,7 +243,8 @@ build-level: $(SIGNOFF_BUILD)
 # Each lane count is a chain of revision 1, revision 2, the spare-cell layout
 # and revision 3, every layout built from the one before, and its released
 # DEFs are held to their checksums before its revision 3 is built. Revision 4
-# is laid out from synthesis on its own. Then the sign-off run and own checks
+# is laid out from synthesis once the 6-lane chain has built its floorplan's
+# DEF. Then the sign-off run and own checks
 # of all nine levels, SIGNOFF_PARALLEL at a time. Each level logs to
 # build/signoff_logs, and make signoff fails if anything failed.
 # One sign-off run takes up to about 25 GB, so two side by side need more
@@ -282,6 +283,11 @@ $(addprefix build-chain-,$(LP_LEVELS)): build-chain-%:
 	grep ": OK$$\|FAILED\|no checksum" $$log; \
 	echo "Layout of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
 	exit $$status
+
+# Revision 4 keeps the floorplan and pins of the final DEF of organza_psl,
+# so its chain waits for that chain. Side by side, from an empty build
+# folder, its floorplan would find no DEF to read.
+$(addprefix build-chain-,$(LP_LEVELS)): build-chain-organza_psl
 
 $(addprefix signoff-run-,$(ALL_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/$*.log; \
