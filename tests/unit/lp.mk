@@ -11,8 +11,9 @@ LP_BENCH_CASES = $(call lp_design_field,print(" ".join(d["bench"]["plusargs"])))
 
 .PHONY: lp-unit lp-unit-negative lp-fault
 
-# Requantizer, RX FIFO with its deframer, and alignment bank, each in
-# Verilator and in the simulator, under a minute
+# Requantizer, RX FIFO with its deframer, TX FIFO with the port register,
+# and alignment bank, each in Verilator and in the simulator, about a minute
+# from a clean build folder
 lp-unit: lp-sources
 	BUILD_DIR=$(LP_TEST_BUILD) tests/unit/lp_hold/run.sh
 
@@ -22,8 +23,8 @@ lp-unit-negative: lp-sources
 	mkdir -p $(LP_TEST_BUILD)
 	if BUILD_DIR=$(LP_TEST_BUILD) tests/unit/lp_hold/run.sh --fault > $(LP_HOLD_FAULT_LOG) 2>&1; then \
 	  cat $(LP_HOLD_FAULT_LOG); echo "the held-data benches passed with macros that do not hold their output" >&2; false; fi
-	grep -E "^(requant|fifo|align) (Verilator|simulator): BENCH" $(LP_HOLD_FAULT_LOG)
-	test $$(grep -cE "^(requant|fifo|align) (Verilator|simulator): BENCH FAIL$$" $(LP_HOLD_FAULT_LOG)) -eq 6
+	grep -E "^(requant|fifo|txfifo|align) (Verilator|simulator): BENCH" $(LP_HOLD_FAULT_LOG)
+	test $$(grep -cE "^(requant|fifo|txfifo|align) (Verilator|simulator): BENCH FAIL$$" $(LP_HOLD_FAULT_LOG)) -eq 8
 
 # Top testbench in the simulator, on the sources and on a copy patched with
 # LP_FAULT_PATCH, in which the clock gate of lane 0's history SRAM opens one

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Held macro read data, in Verilator and the simulator: run.sh [--fault] [requant|fifo|align]...
+# Held macro read data, in Verilator and the simulator: run.sh [--fault] [requant|fifo|txfifo|align]...
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/lp_hold
 rtl=${RTL_DIR:-$root/build/lp/src/rtl}
@@ -12,7 +12,7 @@ if [ "$1" = "--fault" ]; then
   out=$out/fault
   shift
 fi
-benches=${*:-"requant fifo align"}
+benches=${*:-"requant fifo txfifo align"}
 mkdir -p "$out"
 
 # The simulator reads the kit's clock gate in place, Verilator a stand-in.
@@ -25,6 +25,10 @@ sources() {
       model=fakeram_256x64.sv ;;
     fifo)
       files="$rtl/psl_sync.sv $rtl/psl_async_fifo.sv $rtl/psl_regfile_64x64.sv $rtl/psl_crc32.sv $rtl/psl_deframer.sv"
+      model=fakeregfile_64x64.sv ;;
+    txfifo)
+      files="$rtl/psl_sync.sv $rtl/psl_async_fifo.sv $rtl/psl_regfile_64x64.sv $rtl/psl_crc32.sv $rtl/psl_packer.sv"
+      files="$files $rtl/psl_link_tx.sv"
       model=fakeregfile_64x64.sv ;;
     align)
       files="$rtl/psl_sram_256x128.sv $rtl/psl_align_bank.sv"
@@ -55,7 +59,7 @@ for bench in $benches; do
   else
     files="$files $here/hold_fault_models.sv"
   fi
-  files="$here/tb_${bench}_hold.sv $rtl/psl_macro_clock_gate.sv $files"
+  files="$here/tb_${bench}_hold.sv $here/gated_clock_check.sv $rtl/psl_macro_clock_gate.sv $files"
   work=$out/$bench
   mkdir -p "$work/verilator" "$work/sim"
 

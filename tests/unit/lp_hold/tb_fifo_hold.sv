@@ -183,40 +183,25 @@ module tb_fifo_hold;
     end
   end
 
-  // register file clock edges against the enables
-  int read_edges [4];
-  int write_edges [4];
-  int read_before [4];
-  int write_before [4];
-  bit read_enable;
-  bit write_enable;
+  // register file clocks against the enables
+  int read_clock_errors [4];
+  int write_clock_errors [4];
 
-  for (genvar m = 0; m < 4; m++) begin : g_count
-    always @(posedge u_fifo.g_bank[m].u_regfile.read_clk) read_edges[m]++;
-    always @(posedge u_fifo.g_bank[m].u_regfile.write_clk) write_edges[m]++;
-  end
-
-  always @(posedge core_clk) read_enable = r_en;
-  always @(posedge link_clk) write_enable = w_en;
-
-  always @(negedge core_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (core_rst_n && (read_edges[m] - read_before[m]) != int'(read_enable)) begin
-        fail($sformatf("register file %0d had %0d read clock edges with the enable at %0d", m,
-                       read_edges[m] - read_before[m], read_enable));
-      end
-      read_before[m] = read_edges[m];
-    end
-  end
-
-  always @(negedge link_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (link_rst_n && (write_edges[m] - write_before[m]) != int'(write_enable)) begin
-        fail($sformatf("register file %0d had %0d write clock edges with the enable at %0d", m,
-                       write_edges[m] - write_before[m], write_enable));
-      end
-      write_before[m] = write_edges[m];
-    end
+  for (genvar m = 0; m < 4; m++) begin : g_clock
+    gated_clock_check #(.KIND("read clock of register file"), .INDEX(m)) u_read_check (
+      .clk       (core_clk),
+      .active    (core_rst_n),
+      .enable    (r_en),
+      .gated_clk (u_fifo.g_bank[m].u_regfile.read_clk),
+      .errors    (read_clock_errors[m])
+    );
+    gated_clock_check #(.KIND("write clock of register file"), .INDEX(m)) u_write_check (
+      .clk       (link_clk),
+      .active    (link_rst_n),
+      .enable    (w_en),
+      .gated_clk (u_fifo.g_bank[m].u_regfile.write_clk),
+      .errors    (write_clock_errors[m])
+    );
   end
 
   initial begin
@@ -227,6 +212,7 @@ module tb_fifo_hold;
     wait (words.size() == 0 && !word_ready && expected.size() == 0);
     repeat (10) @(posedge core_clk);
     done = 1'b1;
+    errors += read_clock_errors.sum() + write_clock_errors.sum();
     $display("words written %0d, items checked %0d", words_written, items_checked);
     $display("words taken after a wait with the read clock stopped %0d, longest wait %0d cycles", held_loads,
              longest_wait);
