@@ -703,9 +703,10 @@ enable pin. An enable that is late there is registered a cycle earlier in
 the RTL, and none gets a timing exception.
 
 A gated macro keeps its read data while its clock is stopped. The logic
-uses read data in a later cycle than the read in three places, the
-predicted exponent, a FIFO's head word and the alignment read, and a unit
-test checks each of them with the clock stopped.
+uses read data in a later cycle than the read in four places, the
+predicted exponent, the head words of the RX and TX FIFOs and the
+alignment read, and a unit test checks each of them with the clock
+stopped.
 
 ======================= ==================================================
 Item                    Revision 4

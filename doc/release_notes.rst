@@ -84,7 +84,7 @@ that part too.
 - The sources are ``eco/revision4.patch`` and ``eco/revision4_tests.patch``
   on top of revisions 2 and 3 (``make lp-sources``). ``rtl/``, ``tb/`` and
   every released netlist and DEF are unchanged.
-- Unit tests check the three places where read data is used after the read
+- Unit tests check the four places where read data is used after the read
   with the macro clock stopped (``make lp-unit``), and fail on macro models
   that lose their output (``make lp-unit-negative``). With one gate enabled
   a cycle late all twelve runs of the testbench fail (``make lp-fault``).

@@ -501,7 +501,7 @@ Revision 4
 
 Revision 4 gates each macro clock pin with an ICG enabled by that macro's
 access. A gated macro must hold its read data while its clock is stopped,
-and the logic uses read data after the read in three places. Each has a
+and the logic uses read data after the read in four places. Each has a
 unit testbench in ``tests/unit/lp_hold`` (``make lp-unit``), run in
 Verilator and the simulator on the revision 4 sources, which also checks
 that every macro clock edge falls in a cycle with its enable set.
@@ -513,11 +513,16 @@ Testbench           Place                                              Held-data
                     in the cycle after the header                      stopped
 ``tb_fifo_hold``    RX FIFO head word, taken by the deframer when its  words taken after two or more
                     word stage frees                                   stopped cycles
+``tb_txfifo_hold``  TX FIFO head word, loaded into the ``tx_data``     words loaded with the read clock
+                    port register a cycle after the read               stopped
 ``tb_align_hold``   alignment read, loaded a cycle after the read      reads followed by idle cycles
 =================== ================================================== ================================
 
 ``make lp-unit-negative`` runs them with macro models that invert their
-output once the clock stops, and every run must fail. ``make lp-fault``
+output once the clock stops, and all eight runs must fail. The TX FIFO
+bench drives the packer with legal frames, so its FIFO holds at most a few
+words and never fills, and it runs with both resets of each side tied
+together and ``test_enable`` low. ``make lp-fault``
 applies ``eco/revision4_fault.patch``, which enables the gate of lane 0's
 history SRAM a cycle late, and the top-level testbench must fail. The top
 testbench itself runs on the revision 4 sources with the ID 0x50530406

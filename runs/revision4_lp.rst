@@ -204,6 +204,19 @@ lose their output once the clock stops, all six runs fail
 
     ERROR cycle 65: lane 0 history row 0c00000000000000, expected f3ffffffffffffff
 
+A fourth bench was added after this sign-off run, for the TX FIFO's head
+word, which the ``tx_data`` port register loads one cycle after the read,
+when the read clock has often stopped already (``tb_txfifo_hold``). It
+drives ``psl_link_tx`` with 160 frames and checks every word on
+``tx_data`` against the FIFO's writes, in order and in its cycle, with FILL
+in every other cycle. In Verilator 2,835 words were checked, 1,717 of them
+loaded with the read clock stopped. With the losing models both of its runs
+fail (1,717 and 1,732 errors), so ``make lp-unit-negative`` now counts
+eight failing runs. Three RTL faults tried on scratch copies (the port
+register loading in the read cycle, a second back-to-back read dropped, the
+read gate enabled a cycle late) each failed in both simulators. The bench
+changes no source or layout of this run.
+
 With the gate of lane 0's history SRAM enabled one cycle late
 (``eco/revision4_fault.patch``, ``make lp-fault``) all twelve runs of the
 top testbench fail, the first with::
@@ -243,8 +256,11 @@ Not run or not checked
   simulation with SS and FF delays checks the pulses at the controllers,
   not at the macros.
 * The unit benches do not count for the sign-off's coverage and mutants,
-  which take benches of the top only. The TX FIFO's head word, used one
-  cycle after its read, has no unit bench and rests on the top testbench.
+  which take benches of the top only.
+* In the TX FIFO bench the FIFO holds at most 5 words, since legal frames
+  cannot outrun the link, so the full FIFO is not reached there. Its resets
+  are tied together per side and ``test_enable`` is low, so flushes during
+  traffic and scan mode are not covered by it.
 * ``flow/cts_gated.tcl`` repeats the clock-tree stage of ``organza_psl``, so
   that the released levels' stage script stays unchanged. A fix to one
   must be made in both.
