@@ -9,7 +9,7 @@ corrected revision 3 keeps ID 0x50530306 and 0x50530308, and revision 4
 reads 0x50530406.
 
 Run records: ``runs/eco_revision3_corrected.rst``, ``runs/power_lp.rst``
-and ``runs/revision4_lp.rst``.
+and ``runs/revision4_lp.rst``. Release build: see ``runs/release_1_4.rst``.
 
 Revision 3 corrected
 --------------------
@@ -96,8 +96,9 @@ that part too.
 Builds
 ------
 
-- ``make signoff`` builds three chains side by side (each lane count from
-  revision 1 to revision 3, and revision 4 from synthesis) and signs off
+- ``make signoff`` builds three chains (each lane count from revision 1 to
+  revision 3 side by side, and revision 4 from synthesis once the 6-lane
+  chain has built the DEF whose outline and pins it keeps) and signs off
   nine levels. The final DEFs of the corrected revision 3 and of revision 4
   join ``eco/release_defs.md5`` and are checked after they are built.
 - ``make handoff`` writes the views of the corrected revision 3 at both
@@ -108,9 +109,12 @@ Builds
 Sign-off figures
 ----------------
 
-Each new level gave SIGNOFF PASS in a whole sign-off run of its own, with
-its own checks passing too. The release build from a clean checkout over
-all nine levels has not been run yet (see Open items).
+All nine levels gave SIGNOFF PASS in the release build from a clean
+checkout (``runs/release_1_4.rst``), with every own check passing and every
+final DEF equal to its checksum, in 223 minutes. The figures of the new
+levels are those of that build, and equal those of their own sign-off runs.
+Revision 4 takes the workload power of the 6-lane block from 146.2 mW to
+101.1 mW, against a goal of 115 mW.
 
 ===================================== ============ ============ ============
 Figure                                rev. 3, 6    rev. 3, 8    rev. 4
@@ -126,12 +130,6 @@ Mutants caught, all and control       93.3%, 95%   90%, 95%     96.7%, 95%
 Open items
 ----------
 
-- The release build, ``make signoff`` with the release bars from a clean
-  checkout, has not been run for 1.4. It builds the three chains and signs
-  off nine levels, which at the rate of the 1.3 build (187 minutes for
-  eight) needs about three and a half hours. Its record, and with it the
-  check that the whole build stays within about four hours, are still to
-  come.
 - The SRAM and register-file views are typical-only, so timing through the
   macros and the power figures are estimates, derated by 10% in timing.
 - The corrected revision 3 relies on the master driving IDLE while

@@ -70,6 +70,17 @@ _corrected (x8) ECO, whole
                 sign-off
 revision4_lp    whole        +67.7    +90.8    0     +7.2   0        0     9,295
                 sign-off
+release_1_4     metal-only   +41.8    +85.1    0     +7.3   n/a      0     9,420
+                ECO, whole
+                sign-off,
+                release
+release_1_4     metal-only   +35.8    +88.1    0     +7.0   n/a      0     10,821
+(x8)            ECO, whole
+                sign-off,
+                release
+release_1_4     whole        +67.7    +90.8    0     +7.2   0        0     9,295
+(lp)            sign-off,
+                release
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -135,6 +146,9 @@ Records
   delays, and the ``hresetn`` arcs of the hand-off Liberty of 1.3 and of the
   correction. Its rows give the worst of the three modes at SS from the
   sign-off runs' timing reports.
+- ``release_1_3.rst``: the release build of eight levels from a clean
+  checkout, with the release bars: SIGNOFF PASS at all eight, and the
+  hand-off views of the spare-cell layouts and revision 3.
 - ``power_lp.rst``: the workload power of ``organza_psl`` at 1.3 split by
   macro kind, macro clock pin and logic, with each macro clock's enable
   rate, the reason for revision 4.
@@ -144,3 +158,9 @@ Records
   the gates, slack by mode and corner, IR drop, power before and after, the
   tests of held read data and the late-gate fault case, and a picture with
   the gates marked.
+- ``release_1_4.rst``: the release build of nine levels from a clean
+  checkout, with the release bars: SIGNOFF PASS at all nine, every final
+  DEF equal to its checksum, the first attempt that stopped on the revision
+  4 chain's race, and the hand-off views of the corrected revision 3 and
+  revision 4. The rows ``release_1_4`` are the corrected revision 3 at both
+  lane counts and revision 4 in that build.

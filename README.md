@@ -19,21 +19,18 @@ release 1.3 are withdrawn.
 
 ## Status
 
-Release 1.4 has **no release record yet**. Each of its three new levels was
-built from the committed scripts and gave SIGNOFF PASS in a whole sign-off
-run of its own with `--record`, on 24 December 2026, from the working
-checkout (build folder of the 1.3 release build, with the released layouts
-held to their checksums): `organza_psl_lp` at commit `4ddfa42`,
-`organza_psl_eco2` and `organza_psl_x8_eco2` with the same sources and
-scripts. Their own checks passed as well, and so did `make handoff`,
-`make handoff-compare` and `make handoff-check` on the three levels, whose
-negatives failed as they must. The release build, a clean
-`make signoff` with the release bars over all nine levels, has not been
-run, so the six levels that stay from 1.2 and 1.3 rest on the 1.3 release
-build ([runs/release_1_3.rst](runs/release_1_3.rst)) and the whole
-nine-level build is not yet shown to pass or to fit in about four hours.
-The figures below come from the three sign-off runs; the corrected revision
-3 is recorded in
+Release 1.4 is signed off at all nine levels. Its release build, a clean
+clone of commit `01bbb4e` built by `make signoff SIGNOFF_FLAGS=--release`
+with an empty build folder, gave SIGNOFF PASS at every level and passed
+every own check, with every final DEF equal to its checksum, and exited 0
+after 223 minutes on 24 and 25 December 2026
+([runs/release_1_4.rst](runs/release_1_4.rst)). In the same clone,
+`make handoff`, `make handoff-compare` and `make handoff-check` passed on
+the three new levels, and their negatives failed as they must. The figures
+below come from that build and equal those of the three new levels' own
+sign-off runs with `--record`, which wrote their rows of
+[runs/signoff.csv](runs/signoff.csv) before it. The corrected revision 3 is
+recorded in
 [runs/eco_revision3_corrected.rst](runs/eco_revision3_corrected.rst),
 revision 4 in [runs/revision4_lp.rst](runs/revision4_lp.rst) and the power
 reason for it in [runs/power_lp.rst](runs/power_lp.rst).
@@ -78,7 +75,8 @@ floorplan check. Each takes `LEVEL=` the level.
 Revisions 1 and 2 and the spare-cell layouts keep their figures, in the
 release records [runs/release_1_0.rst](runs/release_1_0.rst) to
 [runs/release_1_3.rst](runs/release_1_3.rst) and in their rows of
-[runs/signoff.csv](runs/signoff.csv).
+[runs/signoff.csv](runs/signoff.csv). The release build of 1.4 gave them
+again within the record check's 2%.
 
 Size: the specification estimated about 50,000 placed instances at 8 lanes
 and lets the trial synthesis set `LANES` from 6 to 8, the lane count whose
@@ -177,8 +175,9 @@ trees, routing, fill, the ECO round and the GDS, and the feed points), then
 revision 2, then the spare-cell layout, and only after their final DEFs
 equal the checksums in [eco/release_defs.md5](eco/release_defs.md5)
 (`make check-release-defs`), revision 3, whose DEF is checked too. The
-third chain is revision 4, from synthesis to GDS, whose DEF is checked as
-well. Then it signs off all nine levels
+third chain is revision 4, from synthesis to GDS, which starts once the
+6-lane chain has built the DEF whose outline and pins it keeps, and whose
+DEF is checked as well. Then it signs off all nine levels
 by `make signoff-level`, two at a time where memory and swap exceed 80 GB
 (`SIGNOFF_PARALLEL`), each with its sign-off configuration and our own
 checks: clock report, targets, scan shift on the routed netlist, the clock
