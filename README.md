@@ -148,9 +148,10 @@ at 0 and the scan outputs left out, and a fault case that must fail), the
 early sign-off on the placed design, the floorplan check and its fault case,
 and the derivative's flow through placement with its floorplan check and
 early sign-off. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it. A clean clone of commit `0f44b20` with an empty
-HOME gave 27 passed, 0 failed, in 23 minutes on an otherwise idle machine.
-The five checks of revision 4 take about three of those minutes.
+what it needs and calls it. A clean clone of commit `e85ed23` with an empty
+HOME gave 27 passed, 0 failed, in 24 minutes, partly beside the hand-off
+runs of the release build. The five checks of revision 4 take about four
+of those minutes.
 
 The routed databases, and with them everything of revision 2, the spare-cell
 layouts and revisions 3 and 4 beyond their sources (the layout stages, the
