@@ -167,6 +167,10 @@ The four clocks are asynchronous to each other. The crossings between them
 are inside the block and bounded there. The chip needs no timing relation
 between the clocks.
 
+Every chip of a chain takes ``core_clk`` from the radio's common reference,
+because a chip takes one group in each 12 of its own core cycles and has no
+rate margin over the chip upstream.
+
 ============ ====== ========== ============ =========== =============== ========
 Clock        Edge   Period     Setup        Hold        Insertion delay Skew
                                uncertainty  uncertainty
@@ -254,8 +258,10 @@ Reset           Effect
                 invalid word.
 ``hresetn``     Returns the registers to their reset values. The core keeps the
                 configuration that it was last given. ``hreadyout`` is high
-                while the reset is low and low at the first three ``hclk``
-                edges after the release.
+                while the reset is low, stays high at the release, and is low
+                only while a transfer taken at the first or second ``hclk``
+                edge waits (Organza-PSL interface specification, Registers,
+                Transfers after hresetn).
 =============== ===============================================================
 
 In test mode the reset synchronizers are bypassed, and each reset pin reaches

@@ -66,6 +66,9 @@ Bits       Content
 [239:0]    payload
 ========== ============================================================
 
+Any DATA word, not only the last, may carry fewer than 15 units. A receiver
+takes the units in use in order.
+
 A FILL word is ``16'h0F00`` followed by zeros. An all-zero word is not a FILL
 word. A word whose complement does not match, whose type is not one of the
 four, whose bits [247:244] are not zero, or which is a DATA word with 0 units
@@ -75,7 +78,7 @@ receiver drops an invalid word and marks the open frame as failed.
 Frames
 ~~~~~~
 
-A frame is one SOF word, one or more DATA words and one EOF word, with any
+A frame is one SOF word, zero or more DATA words and one EOF word, with any
 number of FILL words between them. SOF and FILL payloads are zero. The EOF
 payload holds the CRC-32 in units 0 (bits 31:16) and 1 (bits 15:0), and zeros
 in the other units.
@@ -93,6 +96,10 @@ frame that is not good, whatever the cause. A frame is cut when
 an SOF arrives before its EOF, when the RX FIFO overflowed inside it, or when
 a reset of the link or core domain flushed the RX FIFO inside it.
 
+An SOF followed by an EOF with no DATA word between them is an empty frame.
+It is counted, it is good when its EOF carries 0x00000000, and it makes no
+TX frame.
+
 The RX FIFO holds 64 words. It is full when 64 words wait in it by the count
 kept on ``link_clk``, which sees the core's reads through a two-stage
 synchronizer. When a word other than FILL finds the RX FIFO full, it is
@@ -104,6 +111,10 @@ Each group that is received is forwarded as soon as it has been combined, so
 the TX frame is already on the link when the RX frame's CRC result is known.
 The TX EOF therefore carries the correct CRC of the TX frame when the RX frame
 was good, and its bitwise complement when the RX frame failed.
+
+A group that the end of its frame cuts is dropped if its header and row 0
+had not all arrived. Otherwise it is completed with zero mantissas and sent
+in the TX frame, which fails, and it has taken its local block.
 
 Groups
 ~~~~~~
@@ -163,14 +174,15 @@ block index. Idle cycles may fall between the samples of a block.
 
 A new block starts at every sample whose tag differs from the previous
 sample's, and after every 12 samples with one tag. A block that ends with
-fewer than 12 samples is discarded and counted as partial. After a core reset
-the first sample starts a new block.
+fewer than 12 samples is discarded and counted as partial, except as given
+under Combining. After a core reset the first sample starts a new block.
 
-``cmb_ready`` is low while the core domain is in reset and until the committed
-configuration has been loaded after the reset. The core requests the
-configuration while it is still in reset, so the load normally ends a few core
-cycles after the release, and within about 30 ns when ``hresetn`` was
-asserted as well. ``cmb_ready`` is high at all other times: the combiner is
+``cmb_ready`` is low from the first ``core_clk`` edge after ``core_rst_n``
+falls until the committed configuration has been loaded after the reset. A
+sample taken at that edge is lost with the block in progress. The core
+requests the configuration while it is still in reset, so the load normally
+ends a few core cycles after the release, and within about 30 ns when
+``hresetn`` was asserted as well. ``cmb_ready`` is high at all other times: the combiner is
 never stalled in operation.
 
 With one sample taken in every core cycle, the block adds one complex sum
@@ -184,7 +196,8 @@ a 384-bit pair word. When a group's header arrives from upstream, its tag is
 compared with the tags of the local blocks that are held in full:
 
 * If the tag check in the flags fails, the group is treated as unmatched and
-  the held blocks are left alone. The event is counted as a tag error.
+  the held blocks are left alone. The event is counted as a tag error only,
+  not as an unmatched group.
 * If the oldest held block matches, its samples are added row by row.
 * If a younger block matches, the older blocks are dropped and counted, and
   the matching block is added.
@@ -196,13 +209,16 @@ several held blocks carry the group's tag, the oldest one is taken. A
 header and a local sample in the same cycle are handled header first.
 
 A block is dropped, and counted, when a new local sample needs its space
-before the block was matched. While a matched block is being read, a new
-sample that would overwrite one of its pair words not yet read is discarded
-instead, with the rest of its block, and that new block is counted as
-dropped. This keeps every matched block whole for its full hold, also when
-the group's rows arrive with idle cycles between them. A partial block that
-is discarded gives its space back. The adders saturate each 20-bit I and Q sum to
-[-524,288, 524,287]. Local sums are sign-extended from 16 bits.
+before the block was matched. The point at which an unmatched block is
+dropped is free from 1,024 samples after its first sample on. While a
+matched block is being read, a new sample that would overwrite one of its
+pair words not yet read is discarded instead, with the rest of its block.
+This keeps every matched block whole for its full hold, also when the
+group's rows arrive with idle cycles between them. A block discarded by this
+rule gives its space back and is counted as dropped only, also when it ends
+with fewer than 12 samples. A partial block that is discarded gives its
+space back. The adders saturate each 20-bit I and Q sum to [-524,288,
+524,287]. Local sums are sign-extended from 16 bits.
 
 Requantization
 --------------
@@ -233,10 +249,13 @@ the prediction for that block index in the next symbol.
 Head chip
 ---------
 
-With ``HEAD`` set, the block ignores ``rx_data`` and makes one group for each
-complete local block, in order. The group's tag is the block's tag, its
-upstream mantissas and exponents are zero, and flag bit 0 is clear. Frames of
-``GROUPS`` groups are closed with a good CRC.
+With ``HEAD`` set, the block forwards and matches nothing from ``rx_data``,
+but its RX frame, CRC failure and RX overflow counters still count what
+arrives there. It makes one group for each complete local block, in order.
+Blocks held when ``HEAD`` takes effect become head groups first, in order.
+The group's tag is the block's tag, its upstream mantissas and exponents are
+zero, and flag bit 0 is clear. Frames of ``GROUPS`` groups are closed with a
+good CRC.
 
 Registers
 ---------
@@ -260,7 +279,7 @@ Offset  Name         Access Reset       Content
 0x08    COMMIT       RW     0           write 1 to bit 0: commit; read bit 0: commit busy
 0x0C    APPLIED      RO     0x00000260  the committed configuration
 0x10    SNAPSHOT     RW     0           write 1 to bit 0: take a snapshot; read bit 0: busy
-0x14    FRAMES       RO     0           [15:0] RX frames, [31:16] TX frames
+0x14    FRAMES       RO     0           [15:0] RX frames closed by an EOF (a cut frame counts only as a CRC failure), [31:16] TX frames, each counted when its EOF is queued for sending
 0x18    ERRORS       RO     0           [15:0] CRC failures, [31:16] RX overflows
 0x1C    MATCHING     RO     0           [15:0] unmatched groups, [31:16] dropped blocks
 0x20    LOCAL        RO     0           [15:0] partial blocks, [31:16] tag errors
@@ -467,9 +486,11 @@ Reset           Effect
                 again and keeps ``cmb_ready`` low and the data path idle until
                 it has been loaded.
 ``link_rst_n``  Clears the link port registers and flushes both FIFOs. An RX
-                frame in flight is closed as failed. Words of the TX frame in
-                flight that were not yet sent are lost; the rest of that frame
-                follows without its SOF, and the downstream chip ignores it.
+                frame in flight is closed as failed. A frame whose words all
+                wait unread in the RX FIFO is lost and is counted nowhere.
+                Words of the TX frame in flight that were not yet sent are
+                lost; the rest of that frame follows without its SOF, and the
+                downstream chip ignores it.
 ``hresetn``     Returns every register to its reset value. The core keeps the
                 configuration that it was last given. ``hreadyout`` is high
                 while ``hresetn`` is low and stays high at the release. A
