@@ -38,11 +38,31 @@ if {$ahb_tree ne $core_tree} {
   set status_target [get_cells u_ahb_regs.counters_q*]
   set_max_delay $crossing_bound -ignore_clock_latency -from $status_source -to $status_target
   set_false_path -hold -from $status_source -to $status_target
+
+  # Interrupt events, core to hclk, from revision 5 on
+  # event_bits is static while event_req is high and is taken after the
+  # request has passed its synchronizer.
+  if {[llength [get_cells -quiet u_core_regs.event_bits*]]} {
+    set event_target [get_cells u_ahb_regs.status_q*]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $status_source -to $event_target
+    set_false_path -hold -from $status_source -to $event_target
+  }
 }
 
 # Asynchronous resets
 # Asserted at any time and released through a synchronizer in their own
-# domain, or straight to the registers while test_mode bypasses it.
+# domain, or straight to the registers while test_mode bypasses it. From
+# revision 5 on, each domain takes the FIFO flush from synchronizer flops. In
+# functional mode the pins are then bounded only to the reset synchronizers
+# and to the flush synchronizers' first stages, so that a path from them to
+# any other register is left unbounded and shows up.
 set reset_ports [get_ports {core_rst_n link_rst_n hresetn}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set flush_stages [get_cells -quiet {u_core_flush.u_sync.stage1* u_link_flush.u_sync.stage1*}]
+if {[llength $flush_stages] && $ahb_tree ne $test_tree} {
+  set reset_targets [concat [get_cells {u_core_rst.stage* u_link_rst.stage* u_hclk_rst.stage*}] $flush_stages]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_targets
+  set_false_path -hold -from $reset_ports -to $reset_targets
+} else {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+}

@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl.bumps.toml"]
+include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl.bumps.toml"]
 design = "design.json"
 
 # The layout judged; another stage can be named with -D layout=...

@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl.bumps.toml"]
+include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl.bumps.toml"]
 design = "eco/organza_psl_eco1.json"
 
 # Revision 2 of organza_psl: the interrupt change as an ECO on the routed

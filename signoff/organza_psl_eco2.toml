@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl.bumps.toml"]
+include = ["signoff/organza_psl.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl.bumps.toml"]
 design = "eco/organza_psl_eco2.json"
 
 # Revision 3 of organza_psl: the AHB-Lite transfer after hresetn, made on the

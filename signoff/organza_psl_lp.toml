@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl_lp.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl_lp.bumps.toml"]
+include = ["signoff/organza_psl_lp.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl_lp.bumps.toml"]
 design = "eco/organza_psl_lp.json"
 
 # Revision 4 of organza_psl: a clock gate at every macro clock pin, laid out

@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
+include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
 design = "designs/organza_psl_x8.json"
 
 # The layout judged; another stage can be named with -D layout=...

@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
+include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl_eco2.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
 design = "eco/organza_psl_x8_eco2.json"
 
 # Revision 3 of organza_psl_x8: the AHB-Lite transfer after hresetn, made on the

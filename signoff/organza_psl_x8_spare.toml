@@ -1,4 +1,4 @@
-include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
+include = ["signoff/organza_psl_x8.limits.toml", "signoff/organza_psl.common.toml", "signoff/organza_psl.crossings.toml", "signoff/organza_psl.modes.toml", "signoff/organza_psl_x8.bumps.toml"]
 design = "eco/organza_psl_x8_eco1.json"
 
 # Spare cells in the routed layout of revision 2 (release 1.2): the layout
