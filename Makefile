@@ -14,6 +14,7 @@ ECO_LEVELS := organza_psl_eco1 organza_psl_x8_eco1
 SPARE_LEVELS := organza_psl_spare organza_psl_x8_spare
 ECO2_LEVELS := organza_psl_eco2 organza_psl_x8_eco2
 LP_LEVELS := organza_psl_lp
+REV5_LEVELS := organza_psl_rev5 organza_psl_x8_rev5 organza_psl_lp_rev6
 
 # Each later layout starts from the final database of the one before it
 # (ECO_BASE, the build folder of that level), under the name ECO_FROM, and
@@ -40,6 +41,18 @@ FLOORPLAN_SCRIPT := flow/floorplan_kept.tcl
 CTS_SCRIPT := flow/cts_gated.tcl
 STAGE_WRAPPER := flow/lp_stage.tcl
 ECO_SDC := eco/revision3.sdc
+else ifneq ($(filter $(LEVEL),$(REV5_LEVELS)),)
+# Revisions 5 and 6 are laid out from synthesis on the outline and pins of
+# the released layout of their lane count, each stage with revision 3's
+# exception
+DESIGN_FILE := eco/$(LEVEL).json
+FLOORPLAN_SCRIPT := flow/floorplan_kept.tcl
+STAGE_WRAPPER := flow/lp_stage.tcl
+ECO_SDC := eco/revision3.sdc
+export FLOORPLAN_REFERENCE := $(if $(filter organza_psl_x8_rev5,$(LEVEL)),build/organza_psl_x8/be/10_eco.def,build/be/10_eco.def)
+ifeq ($(LEVEL),organza_psl_lp_rev6)
+CTS_SCRIPT := flow/cts_gated.tcl
+endif
 else
 DESIGN_FILE := designs/$(LEVEL).json
 endif
@@ -182,8 +195,10 @@ check-floorplan-negative: $(BUILD)/6_detail_place.def
 include flow/back_end.mk
 include eco/eco.mk
 include eco/revision4.mk
+include eco/revision5.mk
 include scripts/checks.mk
 include scripts/netlist_bench.mk
+include tests/netlist_bench/flush.mk
 include flow/handoff.mk
 
 # The README's picture: the routed layout, drawn large enough for the cells
@@ -215,6 +230,9 @@ NETLIST_BENCH_CASES := +test=resetwindow +test=regs,irqdone
 else ifneq ($(filter $(LEVEL),$(LP_LEVELS)),)
 SIGNOFF_BUILD := place back-end bumps
 SIGNOFF_EXTRA := equivalence-routed equivalence-routed-negative check-floorplan
+else ifneq ($(filter $(LEVEL),$(REV5_LEVELS)),)
+SIGNOFF_BUILD := place back-end bumps
+SIGNOFF_EXTRA := equivalence-routed equivalence-routed-negative check-floorplan flush-sweep flush-sweep-released
 else ifneq ($(filter $(LEVEL),$(SPARE_LEVELS)),)
 SIGNOFF_BUILD := $(NETLIST) $(BACK_END)/10_eco.gds spare-images
 SIGNOFF_EXTRA := equivalence-eco equivalence-eco-negative
@@ -239,14 +257,12 @@ signoff-level: $(if $(SIGNOFF_BUILT),,$(SIGNOFF_BUILD))
 
 build-level: $(SIGNOFF_BUILD)
 
-# Every level, in two steps. First the layouts: three chains side by side.
-# Each lane count is a chain of revision 1, revision 2, the spare-cell layout
-# and revision 3, every layout built from the one before, and its released
-# DEFs are held to their checksums before its revision 3 is built. Revision 4
-# is laid out from synthesis once the 6-lane chain has built its floorplan's
-# DEF. Then the sign-off run and own checks
-# of all nine levels, SIGNOFF_PARALLEL at a time. Each level logs to
-# build/signoff_logs, and make signoff fails if anything failed.
+# Every level, in two steps. First the layouts, three side by side:
+# revision 1 of each lane count, then revisions 5 and 6, which take the
+# outline and pins of revision 1 of their lane count. Each final DEF is held
+# to its checksum. Then the sign-off run and own checks of all five levels,
+# SIGNOFF_PARALLEL at a time. Each level logs to build/signoff_logs, and make
+# signoff fails if anything failed.
 # One sign-off run takes up to about 25 GB, so two side by side need more
 # memory and swap together than 80 GB; with less they run one at a time. Its
 # timing audits run one thread each, and ten threads a run let all of them
@@ -254,29 +270,17 @@ build-level: $(SIGNOFF_BUILD)
 SIGNOFF_PARALLEL ?= $(shell awk '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { print (kb > 80e6) ? 2 : 1 }' /proc/meminfo)
 SIGNOFF_PARALLEL_THREADS ?= 10
 SIGNOFF_LOGS := build/signoff_logs
-CHAIN_organza_psl := organza_psl organza_psl_eco1 organza_psl_spare
-CHAIN_organza_psl_x8 := organza_psl_x8 organza_psl_x8_eco1 organza_psl_x8_spare
-ALL_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS) $(LP_LEVELS)
-.PHONY: build-level $(addprefix build-chain-,$(LEVELS) $(LP_LEVELS)) $(addprefix signoff-run-,$(ALL_LEVELS))
+ALL_LEVELS := $(LEVELS) $(REV5_LEVELS)
+CHAINS := $(ALL_LEVELS)
+.PHONY: build-level $(addprefix build-chain-,$(CHAINS)) $(addprefix signoff-run-,$(ALL_LEVELS))
 signoff:
 	status=0; \
-	$(MAKE) -k -j 3 $(addprefix build-chain-,$(LEVELS) $(LP_LEVELS)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix build-chain-,$(CHAINS)) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(ALL_LEVELS)) || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every level passed || echo FAILED)"; \
 	exit $$status
 
-$(addprefix build-chain-,$(LEVELS)): build-chain-%:
-	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/build_$*.log; : > $$log; \
-	for level in $(CHAIN_$*); do $(MAKE) build-level LEVEL=$$level >> $$log 2>&1 || status=1; done; \
-	$(MAKE) check-release-defs RELEASE_LEVELS="$(CHAIN_$*)" >> $$log 2>&1 || status=1; \
-	grep ": OK$$\|FAILED\|no checksum" $$log; \
-	$(MAKE) build-level LEVEL=$*_eco2 >> $$log 2>&1 || status=1; \
-	$(MAKE) check-release-defs RELEASE_LEVELS=$*_eco2 >> $$log 2>&1 || status=1; \
-	grep "$*_eco2/be/10_eco.def: \|FAILED\|no checksum" $$log | tail -n 1; \
-	echo "Layouts of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
-	exit $$status
-
-$(addprefix build-chain-,$(LP_LEVELS)): build-chain-%:
+$(addprefix build-chain-,$(CHAINS)): build-chain-%:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/build_$*.log; \
 	$(MAKE) build-level LEVEL=$* > $$log 2>&1 || status=1; \
 	$(MAKE) check-release-defs RELEASE_LEVELS=$* >> $$log 2>&1 || status=1; \
@@ -284,10 +288,11 @@ $(addprefix build-chain-,$(LP_LEVELS)): build-chain-%:
 	echo "Layout of $*: $$([ $$status -eq 0 ] && echo built || echo FAILED) in $$((($$(date +%s) - start) / 60)) min, log $$log"; \
 	exit $$status
 
-# Revision 4 keeps the floorplan and pins of the final DEF of organza_psl,
-# so its chain waits for that chain. Side by side, from an empty build
-# folder, its floorplan would find no DEF to read.
-$(addprefix build-chain-,$(LP_LEVELS)): build-chain-organza_psl
+# Revisions 5 and 6 keep the floorplan and pins of the final DEF of
+# revision 1, so each waits for that layout. Side by side, from an empty
+# build folder, its floorplan would find no DEF to read.
+build-chain-organza_psl_rev5 build-chain-organza_psl_lp_rev6: build-chain-organza_psl
+build-chain-organza_psl_x8_rev5: build-chain-organza_psl_x8
 
 $(addprefix signoff-run-,$(ALL_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/$*.log; \

@@ -26,16 +26,16 @@ eco2-sources: eco-sources
 	$(call patched_copy,$(addprefix build/eco1/src/,$(ECO_COPIED)),build/eco2/src,eco/revision3.patch)
 
 # Released DEFs against their checksums
-# release-checksums writes eco/release_defs.md5 from the final DEFs of
-# releases 1.0 and 1.1 (revision 1), 1.2 (revision 2), the spare-cell
-# layouts, and release 1.4 (the corrected revision 3 and revision 4);
-# check-release-defs holds the rebuilt DEFs of RELEASE_LEVELS (all of them
-# by default) to it, and fails on a level that has no checksum.
-RELEASED_LEVELS := $(LEVELS) $(ECO_LEVELS) $(SPARE_LEVELS) $(ECO2_LEVELS) $(LP_LEVELS)
+# release-checksums writes eco/release_defs.md5 from the final DEFs of the
+# levels that make signoff builds: releases 1.0 and 1.1 (revision 1) and
+# release 1.5 (revisions 5 and 6). check-release-defs holds the rebuilt DEFs
+# of RELEASE_LEVELS (all of them by default) to it, and fails on a level
+# that has no checksum.
+RELEASED_LEVELS := $(LEVELS) $(REV5_LEVELS)
 RELEASE_LEVELS ?= $(RELEASED_LEVELS)
 level_def = $(if $(filter organza_psl,$(1)),build/be/10_eco.def,build/$(1)/be/10_eco.def)
 release-checksums:
-	{ echo "# Final DEFs of releases 1.0 and 1.1 (revision 1), 1.2 (revision 2), the spare-cell layouts and 1.4 (revisions 3 and 4), written by make release-checksums"; \
+	{ echo "# Final DEFs of releases 1.0 and 1.1 (revision 1) and 1.5 (revisions 5 and 6), written by make release-checksums"; \
 	  md5sum $(foreach level,$(RELEASED_LEVELS),$(call level_def,$(level))); } > eco/release_defs.md5
 
 check-release-defs:

@@ -28,7 +28,7 @@ HANDOFF_TARGETS := handoff handoff-source handoff-compare handoff-compare-negati
 # levels and revision 4. A level given on the command line
 # (LEVEL=organza_psl) is taken alone.
 ifeq ($(origin LEVEL),file)
-HANDOFF_LEVELS := $(ECO2_LEVELS) $(LP_LEVELS)
+HANDOFF_LEVELS := $(REV5_LEVELS)
 else
 HANDOFF_LEVELS := $(LEVEL)
 endif

@@ -40,29 +40,28 @@ check signoff_function signoff run signoff/organza_psl.toml -j 8 --out build/ci/
 check signoff_x8_function signoff run signoff/organza_psl_x8.toml -j 8 --out build/ci/signoff_x8_function \
   --only lock,design,bench
 
-# revision 2: the patch applies to a copy of the sources, and the lock,
-# design and bench of the patched 6-lane block pass
+# the patches of revisions 2, 3 and 4 apply, each to a copy of the sources
+# patched by the ones before it
 check eco_sources make eco-sources
-check signoff_eco1_function signoff run signoff/organza_psl_eco1.toml -j 8 --out build/ci/signoff_eco1_function \
-  --only lock,design,bench
-
-# revision 3: its patch applies after revision 2's, and the lock, design and
-# bench of the patched 6-lane block pass
 check eco2_sources make eco2-sources
-check signoff_eco2_function signoff run signoff/organza_psl_eco2.toml -j 8 --out build/ci/signoff_eco2_function \
-  --only lock,design,bench
-
-# revision 4: its patch applies after revisions 2 and 3, and the lock,
-# design and bench of the low-power block pass
 check lp_sources make lp-sources
-check signoff_lp_function signoff run signoff/organza_psl_lp.toml -j 8 --out build/ci/signoff_lp_function \
-  --only lock,design,bench
 
 # revision 4: held macro read data at the units, and the top testbench with
 # one history clock gate opened a cycle late
 check unit_lp_hold make lp-unit
 check unit_lp_hold_negative make lp-unit-negative
 check lp_fault make lp-fault
+
+# revisions 5 and 6: the change and its tests apply to the sources of
+# revisions 3 and 4, the lock, design and bench of each 6-lane block pass,
+# and the register and link unit benches pass on the revision 5 sources
+check rev5_sources make rev5-sources
+check signoff_rev5_function signoff run signoff/organza_psl_rev5.toml -j 8 --out build/ci/signoff_rev5_function \
+  --only lock,design,bench
+check rev5_unit make rev5-unit
+check rev6_sources make rev6-sources
+check signoff_rev6_function signoff run signoff/organza_psl_lp_rev6.toml -j 8 --out build/ci/signoff_rev6_function \
+  --only lock,design,bench
 
 # the flow through global placement, its equivalence check and the early sign-off
 check flow make ci-flow

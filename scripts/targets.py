@@ -19,11 +19,11 @@ CHAIN_SPREAD_MAX = 5.0
 PLACED_ESTIMATE = 50000
 # Revision 2 of each level adds about 60 cells, and the spares (704 and 814
 # cells, about 1%) come on top of that; revision 3 adds none, and revision 4
-# (the lp level) its 28 macro clock gates. Every later layout keeps its
-# level's planned size.
+# (the lp level) its 28 macro clock gates, and revisions 5 and 6 about 50
+# flops and their logic. Every later layout keeps its level's planned size.
 PLACED_PLANNED = {"organza_psl": 70400, "organza_psl_x8": 81200}
 for level in list(PLACED_PLANNED):
-    for revision in ("eco1", "spare", "eco2", "lp"):
+    for revision in ("eco1", "spare", "eco2", "lp", "rev5", "lp_rev6"):
         PLACED_PLANNED["%s_%s" % (level, revision)] = PLACED_PLANNED[level]
 PLACED_TOLERANCE = 5.0
 
