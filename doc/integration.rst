@@ -307,18 +307,22 @@ a commit or a snapshot that a write of software started, and never by the
 core's own reload after a core reset. Revision 3 keeps every register, event
 and interrupt of revision 2 and changes only the AHB-Lite port after
 ``hresetn`` (below). The spare-cell layouts have the function and the ID of
-revision 2. The ID register tells the level and the revision apart, with the
-version in bits [15:8] and ``LANES`` in bits [7:0]:
+revision 2. Revisions 5 and 6 keep every register of revision 3 and change
+how the block behaves around a change of ``HEAD``, an RX FIFO overflow, a
+snapshot and a link reset (see Revisions 5 and 6). The ID register tells the
+level and the revision apart, with the version in bits [15:8] and ``LANES``
+in bits [7:0]:
 
-================== ============ ===================== ============ ============
-Level              Revision 1   Revision 2 and        Revision 3   Revision 4
-                                spare-cell layout
-================== ============ ===================== ============ ============
-Release            1.0, 1.1     1.2, 1.3              1.4          1.4
-``organza_psl``    0x50530106   0x50530206            0x50530306   0x50530406
-                                                                   (``organza_psl_lp``)
-``organza_psl_x8`` 0x50530108   0x50530208            0x50530308
-================== ============ ===================== ============ ============
+================== ============ ============ ============ ============ ============ ============
+Revision           1            2 and spares 3            4            5            6
+================== ============ ============ ============ ============ ============ ============
+Release            1.0, 1.1     1.2, 1.3     1.4          1.4          1.5          1.5
+6 lanes            0x50530106   0x50530206   0x50530306   0x50530406   0x50530506   0x50530606
+8 lanes            0x50530108   0x50530208   0x50530308   none         0x50530508   none
+================== ============ ============ ============ ============ ============ ============
+
+Revision 4 is ``organza_psl_lp`` and revision 6 ``organza_psl_lp_rev6``,
+both with a clock gate at each SRAM clock pin.
 
 Revision 3 as released in 1.3 had the same ID as the corrected one of 1.4.
 Software cannot read the ID before the window after ``hresetn`` has passed,
@@ -651,6 +655,32 @@ build, and the ``organza_psl_lp`` figures those of its own sign-off run
 (``runs/revision4_lp.rst``). Both rest on the same workload and on the
 specification's estimates of the SRAMs' own power, so they are estimates.
 The saving grows as traffic falls, since an idle macro's clock stops.
+
+Revisions 5 and 6
+-----------------
+
+``organza_psl_rev5`` and ``organza_psl_x8_rev5`` (revision 5) replace the
+corrected revision 3 of their lane count, and ``organza_psl_lp_rev6``
+(revision 6) replaces ``organza_psl_lp``. Each keeps the outline, pins and
+pin order of revision 1 of its lane count, held there by its sign-off, so
+the chip's floorplan, pin assignment and routing to the block stay as they
+are. Each is laid out again from synthesis, so its hand-off views replace
+the earlier ones and the chip's timing must be redone with them.
+
+Software sees the following differences, given in full in the interface
+specification:
+
+- A change of ``HEAD`` takes effect within a bound. A set ``HEAD`` cuts a
+  forwarded frame that has not ended 1,024 core cycles after the load, and
+  the chip downstream sees that frame fail. A cleared ``HEAD`` closes a
+  waiting head frame at once with the groups that it holds, and the chip
+  forwards RX frames only whole.
+- A frame in which the RX FIFO overflowed is closed as failed where its
+  words were lost, not at the next SOF.
+- Interrupt bits 0 to 5 are set each time their counter leaves zero, also
+  around a snapshot.
+- A link reset closes the frame in flight as failed and leaves the next
+  frame whole, whenever it falls.
 
 Open items
 ----------

@@ -9,11 +9,16 @@ clocks, modes and ports are fixed by the architecture plan. ``LANES`` is 6 in
 this implementation. The formulas below hold for 6 to 8 lanes, and the
 figures are given at 6.
 
-This is revision 3 of the block. Revision 2 added an interrupt at the end
+This is revision 5 of the block. Revision 2 added an interrupt at the end
 of a commit and at the end of a snapshot, and revision 3 keeps an AHB-Lite
 transfer that a master starts while the hclk logic is still leaving reset.
-Revisions 1 and 2 differ only at the AHB-Lite port and in the registers, as
-given under Registers, Earlier revisions.
+Revision 5 bounds a change of ``HEAD`` and never forwards part of a frame
+across it, closes a frame where the RX FIFO overflowed, sets interrupt bits 0
+to 5 for every counter that leaves zero, and takes the FIFO flush into each
+clock domain through a synchronizer. Revision 6 is revision 5 with a clock
+gate at each SRAM clock pin, and differs from it at the ports and registers
+only in its ID. The earlier revisions are given under Registers, Earlier
+revisions.
 
 Ports
 -----
@@ -93,8 +98,10 @@ words, it contained no invalid word, it ended on a group boundary, and it was
 not cut. DATA and EOF words outside a frame are ignored. A frame that held no
 group produces no TX frame. The CRC failure counter counts every received
 frame that is not good, whatever the cause. A frame is cut when
-an SOF arrives before its EOF, when the RX FIFO overflowed inside it, or when
-a reset of the link or core domain flushed the RX FIFO inside it.
+an SOF arrives before its EOF, when the RX FIFO overflowed inside it, when
+a reset of the link or core domain flushed the RX FIFO inside it, or when
+``HEAD`` was set while it was forwarded and it did not end in time (see
+Configuration commit).
 
 An SOF followed by an EOF with no DATA word between them is an empty frame.
 It is counted, it is good when its EOF carries 0x00000000, and it makes no
@@ -104,8 +111,11 @@ The RX FIFO holds 64 words. It is full when 64 words wait in it by the count
 kept on ``link_clk``, which sees the core's reads through a two-stage
 synchronizer. When a word other than FILL finds the RX FIFO full, it is
 dropped, and so is every later word up to the first SOF that finds room. This
-counts as one RX overflow. If the first word dropped is an SOF, that frame is
-lost whole and no frame is cut.
+counts as one RX overflow. The frame in which the first word was dropped is
+cut right after its last word that found room, and is closed as failed as
+soon as the receiver has taken that word, without waiting for the next SOF.
+If the first word dropped is an SOF, that frame is lost whole and no frame is
+cut.
 
 Each group that is received is forwarded as soon as it has been combined, so
 the TX frame is already on the link when the RX frame's CRC result is known.
@@ -274,7 +284,7 @@ low, ``hrdata`` keeps showing the same register.
 ======= ============ ====== =========== =======================================
 Offset  Name         Access Reset       Content
 ======= ============ ====== =========== =======================================
-0x00    ID           RO     0x50530306  ``0x5053``, version 0x03, ``LANES`` (6)
+0x00    ID           RO     0x50530506  ``0x5053``, version 0x05, ``LANES`` (6)
 0x04    CONFIG       RW     0x00000260  staged configuration, fields below
 0x08    COMMIT       RW     0           write 1 to bit 0: commit; read bit 0: commit busy
 0x0C    APPLIED      RO     0x00000260  the committed configuration
@@ -288,8 +298,8 @@ Offset  Name         Access Reset       Content
 ======= ============ ====== =========== =======================================
 
 The ID register holds ``0x5053`` in bits [31:16], the version in bits
-[15:8] and ``LANES`` in bits [7:0], so it reads 0x50530306 at 6 lanes and
-0x50530308 at 8.
+[15:8] and ``LANES`` in bits [7:0], so it reads 0x50530506 at 6 lanes and
+0x50530508 at 8. Revision 6 reads 0x50530606.
 
 CONFIG fields: bit 0 ``HEAD``, bits [2:1] ``COEF``, bits [7:4] ``DEFEXP``
 (reset 6), bits [15:8] ``GROUPS`` (reset 2). A write of 0 or 1 to ``GROUPS``
@@ -325,8 +335,17 @@ The core uses a new configuration from these points on:
 * ``COEF`` and ``DEFEXP`` from the next group header that reaches the
   requantizer.
 * ``GROUPS`` from the next frame that the head chip starts.
-* ``HEAD`` between frames: the frame in progress is finished from its old
-  source.
+* ``HEAD`` set: at once if no RX frame is being forwarded. A frame that is
+  being forwarded is finished from the upstream if it ends within 1,024
+  ``core_clk`` cycles, and is cut then otherwise. Its group in progress is
+  treated as any group that the end of its frame cuts, and its TX frame
+  fails. Head groups start once that frame has closed.
+* ``HEAD`` cleared: no head group starts after the load. A group being sent
+  is finished, and a head frame that waits for its next block is closed at
+  once, good, with the groups that it holds. The chip then forwards every RX
+  frame that starts after its head frame has closed. An RX frame that had
+  already started is ignored to its end, so a frame is forwarded whole or
+  not at all.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -347,8 +366,9 @@ When a setting and a clear meet in one ``hclk`` cycle, the bit stays set.
 0 to 7 is set together with its enable, and it falls one cycle after the
 last such pair has gone, whether by a clear or by a write to IRQ_ENABLE.
 
-Bits 0 to 5 follow the counters. Such a bit is set, within a few ``hclk``
-cycles, when its counter leaves zero. The counters restart from zero at each
+Bits 0 to 5 follow the counters. Such a bit is set within 12 ``hclk``
+cycles each time its counter leaves zero, also when several counters do so
+close together or around a snapshot. The counters restart from zero at each
 snapshot, so a bit that software has cleared is set again by the first event
 after the next snapshot.
 
@@ -434,14 +454,16 @@ Earlier revisions
 ~~~~~~~~~~~~~~~~~
 
 The ID tells the revisions apart. The registers, events and interrupts of
-revision 3 are those of revision 2.
+revisions 3 and 4 are those of revision 2. Revision 4 is the corrected
+revision 3 with a clock gate at each SRAM clock pin.
 
 ======== ======= ============ ============ ============================ ===========================
 Revision Release ID, 6 lanes  ID, 8 lanes  IRQ bits 6 and 7             Transfer at edges 1 and 2
 ======== ======= ============ ============ ============================ ===========================
 1        1.0/1.1 0x50530106   0x50530108   read 0, writes ignored       ends OKAY, not performed
 2        1.2     0x50530206   0x50530208   COMMIT_DONE, SNAPSHOT_DONE   ends OKAY, not performed
-3        1.3     0x50530306   0x50530308   COMMIT_DONE, SNAPSHOT_DONE   kept and performed
+3        1.3/1.4 0x50530306   0x50530308   COMMIT_DONE, SNAPSHOT_DONE   kept and performed
+4        1.4     0x50530406   none         COMMIT_DONE, SNAPSHOT_DONE   kept and performed
 ======== ======= ============ ============ ============================ ===========================
 
 Revision 1 has no COMMIT_DONE or SNAPSHOT_DONE. Bits 6 and 7 of IRQ_STATUS
@@ -466,6 +488,21 @@ the block's own ``hreadyout``, the fabric may take that fall at the next
 edge or not, so master and block can disagree about a transfer. The
 corrected revision 3 keeps ID 0x03, so the ID does not tell the two apart.
 
+Revisions 1 to 4 differ from revision 5 as follows. A change of ``HEAD``
+waits for the old source without a bound: a cleared ``HEAD`` waits for the
+head frame to fill, and a set ``HEAD`` for the forwarded frame to end. On
+leaving the head source they take up the upstream stream at once, so the
+rest of an RX frame can leave as a TX frame of its own with a good CRC, and
+the head source can stall until ``core_rst_n``. A frame in which the RX FIFO
+overflowed stays open until the next SOF, and its matched block with it.
+Interrupt bits 0 to 5 follow a level that the hclk domain samples, so a
+counter that leaves zero within a few core cycles of a snapshot can set no
+bit. The FIFO flush reaches running logic as it falls, so a link reset that
+falls close to a core edge can pass the cut frame on as good or join it to
+the next one. Software should write ``HEAD`` only while the upstream sends no
+frame and the chip takes no local block, and must not rely on bits 0 to 5
+alone.
+
 Resets
 ------
 
@@ -485,8 +522,10 @@ Reset           Effect
                 After the reset the core requests the committed configuration
                 again and keeps ``cmb_ready`` low and the data path idle until
                 it has been loaded.
-``link_rst_n``  Clears the link port registers and flushes both FIFOs. An RX
-                frame in flight is closed as failed. A frame whose words all
+``link_rst_n``  Clears the link port registers and flushes both FIFOs. Each
+                domain takes the flush at one of its clock edges, so an RX
+                frame in flight is closed as failed and the next frame is
+                received whole, whenever the reset falls. A frame whose words all
                 wait unread in the RX FIFO is lost and is counted nowhere.
                 Words of the TX frame in flight that were not yet sent are
                 lost; the rest of that frame follows without its SOF, and the

@@ -133,9 +133,16 @@ TX FIFO pointers         core / link   link / core   Gray code, two stages
 Configuration            hclk          core          four-phase, held data
 Status snapshot          core          hclk          four-phase, held data
 Event levels             core          hclk          two stages
+Interrupt events         core          hclk          four-phase, held data
 RX overflow              link          core          toggle, two stages
 Resets                   pins          each          reset synchronizers
+FIFO flush               pins          each          two stages
 ======================== ============= ============= =============================
+
+The table gives revision 5. Up to revision 4 the interrupt events crossed
+as the counter-nonzero levels alone, and the FIFO flush through a reset
+synchronizer. In revision 5 the reset pins reach only their reset
+synchronizers and the flush synchronizers' first stages.
 
 Every crossing is bounded by ``set_max_delay -datapath_only`` of 904 ps or
 less, so that the bits of a Gray pointer cannot arrive more than one core
@@ -190,8 +197,10 @@ synchronizer in its own domain. All other flip-flops use the synchronized
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
 The FIFOs are reset from both sides: ``core_rst_n & link_rst_n`` is
 synchronized into each clock, so a reset of either domain flushes both
-FIFOs. After a core reset the core asks for the committed configuration and
-holds the data path until it arrives.
+FIFOs. Logic that keeps running through a flush uses it as data, so from
+revision 5 on each domain samples it with two plain flops and every
+register sees it change at one clock edge. After a core reset the core asks
+for the committed configuration and holds the data path until it arrives.
 
 Size
 ----
@@ -659,8 +668,8 @@ name metal and via layers only.
 Build order
 ~~~~~~~~~~~
 
-At each lane count the layouts form a chain, and each is built from the
-final routed database of the one before:
+Revisions 2 and 3 were made on the routed databases of the layouts before
+them, in a chain at each lane count:
 
 ======= ================== ======================= ======================== =======================
 Lanes   Revision 1         Revision 2              Spare-cell layout        Revision 3
@@ -669,15 +678,15 @@ Lanes   Revision 1         Revision 2              Spare-cell layout        Revi
 8       ``organza_psl_x8`` ``organza_psl_x8_eco1`` ``organza_psl_x8_spare`` ``organza_psl_x8_eco2``
 ======= ================== ======================= ======================== =======================
 
-Revision 4, ``organza_psl_lp``, is laid out from synthesis and stands in a
-chain of its own.
-
-``make signoff`` runs the three chains side by side. Each signs off its first
-three layouts in turn, holds their final DEFs to ``eco/release_defs.md5``
-(``make check-release-defs``) and then signs off revision 3. The checksums
-of the spare-cell layouts are written by ``make release-checksums`` like
-those of releases 1.0 to 1.2, so revision 3 and every later fix start from
-the layout whose base masks were ordered (design review, row 27).
+Revision 4, ``organza_psl_lp``, was laid out from synthesis on the outline
+and pins of revision 1. Revisions 5 and 6 are laid out the same way and need
+none of the ECO stages, so ``make signoff`` builds revision 1 of each lane
+count and then ``organza_psl_rev5``, ``organza_psl_x8_rev5`` and
+``organza_psl_lp_rev6``, holds each final DEF to ``eco/release_defs.md5``
+(``make check-release-defs``) and signs off all five levels. The ECO stages,
+the spare cells and the levels of revisions 2 to 4 stay in the tree. Each
+can still be built with ``make build-level LEVEL=...``, and ``make signoff``
+at commit ``92a4087`` builds and signs them off as released in 1.4.
 
 Revision 4, the low-power block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,3 +731,68 @@ ID                      0x50530406
 Power goal              115 mW or less on the same workload and macro
                         estimates (about 108 mW expected)
 ======================= ==================================================
+
+Revisions 5 and 6
+~~~~~~~~~~~~~~~~~
+
+Revision 5 mends five faults that every earlier revision shows at its
+ports, and revision 6 is revision 4 with the same change. The interface
+specification gives the behaviour that results.
+
+* Leaving the head source waited only for the head frame to end, so the
+  upstream stream was taken up inside a frame. The rest of that frame left
+  as a TX frame of its own with a good CRC, and the tail of a group was
+  counted on top of the last head group until ``rows_taken`` wrapped and
+  the head source stalled. The alignment buffer now returns to the upstream
+  only between RX frames, and takes a beat that carries an end marker and
+  the next frame's first beat as that frame's first beat.
+* A change of ``HEAD`` had no bound. The head source now starts no group
+  once ``HEAD`` is clear, and a head frame that waits for a block is closed
+  at once with the groups that it holds. When ``HEAD`` is set, a forwarded
+  frame that has not ended after 1,024 core cycles is cut by the deframer,
+  as an SOF would cut it, so the unpacker completes or drops its group and
+  the frame fails. A 10-bit counter in the deframer times its own open
+  frame while the alignment buffer waits, and restarts with each frame, so
+  a frame that follows one that ended in time is never cut for it.
+* A frame that overflowed the RX FIFO stayed open until the next SOF, with
+  its matched block in flight. The receiver now writes a cut marker into
+  the first free FIFO place after the overflow (header 0xFFFF, which a
+  received word never keeps, since one with that header is written as
+  0xFFFE), and the deframer closes the frame there.
+* Interrupt bits 0 to 5 followed counter-nonzero levels, so a level that
+  changed for a core cycle or two around a snapshot was not seen. The core
+  now also sends each counter's "leaves zero" event, held in a pending
+  register and carried with the others by a four-phase handshake. The
+  levels stay, so that a counter above zero still sets its bit again after
+  ``hresetn``.
+* The FIFO flush came from a reset synchronizer whose output falls at any
+  time, and the deframer, the packer and the TX read side use it as data.
+  Each domain now samples it with two plain flops.
+
+The sign-off configuration of revisions 5 and 6 lists the reset pins with
+their reset synchronizers as targets and the flush as a synchronized
+crossing, and the constraints bound the reset pins only to those stages in
+functional mode. A fault case of each configuration checks revision 1's
+netlist against these crossings, and it must fail.
+
+======================= ==================================================
+Item                    Revisions 5 and 6
+======================= ==================================================
+Levels                  ``organza_psl_rev5`` (6 lanes),
+                        ``organza_psl_x8_rev5`` (8 lanes) and
+                        ``organza_psl_lp_rev6`` (6 lanes, macro clock gates)
+Sources                 ``eco/revision5.patch`` with its tests, after the
+                        patches of revisions 2 and 3 (``make rev5-sources``)
+                        or of revisions 2 to 4 (``make rev6-sources``), then
+                        the ID patch of the revision
+Footprint               outline, pins and pin order of revision 1 of the
+                        lane count, held by a frozen table
+Added logic             31 flops at 6 lanes (11,267 registers against
+                        11,236), the event handshake and the wait counter
+                        the largest parts
+ID                      0x50530506 and 0x50530508, 0x50530606
+======================= ==================================================
+
+The base masks of the spare-cell layouts were ordered, but the change needs
+a counter, a new crossing and new flops in four units, more than the spare
+flops near them offer, so both revisions are laid out again from synthesis.

@@ -529,3 +529,78 @@ testbench itself runs on the revision 4 sources with the ID 0x50530406
 (``eco/revision4_tests.patch``), and ``make equivalence-routed`` proves the
 routed netlist against the revision 4 sources, with a fault case at
 ``tx_data[0]`` (``make equivalence-routed-negative``).
+
+Revisions 5 and 6
+-----------------
+
+Revision 5 changes the ``HEAD`` switch, the frame cut at an RX FIFO
+overflow, the interrupt events and the FIFO flush, and revision 6 is
+revision 4 with the same change. Its tests are in
+``eco/revision5_tests.patch``, which goes onto both copies of the sources
+with the RTL change. Each new case of the top-level testbench but
+``headbound`` fails on the sources of revisions 3 and 4, and every one passes
+on those of revisions 5 and 6, at 6 and 8 lanes. ``headbound`` holds the
+bound of a set ``HEAD`` to the frame that it waits for. The design file keeps
+its twelve runs, the sign-off's limit, so the new cases run as an extra
+bench of the same top in the sign-off configuration of each level. The
+sign-off counts them in its bench, coverage and mutants, but not under
+``--release``.
+
+================= ==============================================================
+Case              What it checks
+================= ==============================================================
+``headclear``     ``HEAD`` cleared at 24 times over a 6-group RX frame sent one
+                  word every 26 link cycles, with a 2-group frame behind it:
+                  each RX frame must be forwarded whole or ignored whole, and
+                  the next one forwarded. Then a head frame of ``GROUPS`` 4
+                  left open by the clear (9 trials), three frames with no
+                  local sample, and ``GROUPS`` 255 at the full local rate: the
+                  head frame must close within 200 ns, no block completed
+                  after the commit may leave as a head group, and frames that
+                  start after the commit must be forwarded whole. After each
+                  part ``HEAD`` is set again, and every held block must leave
+                  as a head group.
+``headset``       ``HEAD`` set while the upstream stalls inside a frame, in 12
+                  trials. If the frame never ends, the first head frame must
+                  close within 1,024 core cycles and 150 ns of the commit, and
+                  the forwarded part must close failed and count as a CRC
+                  failure. If it resumes in time, it must be forwarded whole
+                  and good. Frames that arrive in head mode must be ignored,
+                  and each block must make one head group.
+``headbound``     The stalled frame resumes 842 to 865 ns after the commit, in
+                  1 ns steps, with a good frame right behind it. The stalled
+                  frame must finish whole and good or be cut, the frame
+                  behind it must never be cut, and the counters must match.
+``overflowcut``   Full-rate local blocks and an RX frame that overflows the RX
+                  FIFO inside a matched group, in four rounds with 0.3, 0.6, 1
+                  and 2 us of quiet after it. The cut frame's TX frame must
+                  close, failed, within 200 ns of its last word, and a later
+                  frame of groups for blocks 20 to 30 back must match all of
+                  them. The counters must read one RX frame, two TX frames,
+                  one CRC failure and one RX overflow, and the dropped blocks
+                  must be those that the burst overran.
+``irqsnap``       PARTIAL under partial blocks every 1, 2, 3, 4, 6 and 13 core
+                  cycles with a snapshot at a random moment, one partial block
+                  and one unmatched group each swept a core cycle at a time
+                  over a snapshot, and a partial block while an unmatched
+                  event is in flight. Each bit must be set within 12 ``hclk``
+                  cycles and a small read margin of its event, and each event
+                  must appear in exactly one snapshot copy.
+================= ==============================================================
+
+The unit benches of the register block and of the link take the new ports
+in the same patch. The register bench keeps its check that a counter above
+zero sets its bit again after ``hresetn``, and adds the set-against-clear
+sweep on the event handshake.
+
+``make flush-sweep`` runs the routed netlist of a level with SS and FF
+delays and asserts ``link_rst_n`` alone inside an RX frame at 48 points of
+each of four core periods. At every point the frame in flight must close as
+failed, the next frame must leave whole and good, and ERRORS must count one
+CRC failure. ``make flush-sweep-released`` runs the same on revision 1 of
+the lane count, whose flush comes from a reset synchronizer, and must fail
+(tests/netlist_bench/README.rst gives the failing points). The crossings of
+revisions 5 and 6 list the reset pins with their reset synchronizers only,
+and the sign-off configuration of each level has a fault case that puts
+revision 1's final DEF in place of the level's and must fail the crossings
+check.
