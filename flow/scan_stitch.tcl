@@ -83,6 +83,27 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set start $end
 }
 
+# A synchronizer's first stage may feed its second stage alone, and a
+# lockup latch takes the last bit before each change of clock tree. A first
+# stage there changes places with the nearest flop of its clock before it.
+set chains [lmap chain $chains {
+  for {set i [expr {[llength $chain] - 2}]} {$i > 0} {incr i -1} {
+    set name [lindex $chain $i]
+    if {![string match *sync.stage1* $name]} continue
+    if {[dict get $domain $name] eq [dict get $domain [lindex $chain [expr {$i + 1}]]]} continue
+    for {set j [expr {$i - 1}]} {$j > 0} {incr j -1} {
+      set other [lindex $chain $j]
+      if {[dict get $domain $other] eq [dict get $domain $name] && ![string match *sync.stage1* $other]} break
+    }
+    if {$j == 0} {
+      error "no flop of [dict get $domain $name] before $name to change places with"
+    }
+    lset chain $i $other
+    lset chain $j $name
+  }
+  set chain
+}]
+
 # Stitch
 # A DLLx1 latch, open while the launching clock is low, holds each bit for
 # half a cycle where the chain passes from one clock tree to another.
