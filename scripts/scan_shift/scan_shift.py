@@ -80,9 +80,9 @@ def chain_stage(cells, name, pin):
 def next_stage(cells, loads, net, chain):
     """Nearest chain element behind a net, through buffers and inverters.
 
-    Repair may put buffers or inverters on a scan connection, and a flop's
-    output also drives functional inverters, so the search goes by depth and
-    takes a chain pin only.
+    Repair may put buffers or inverters, clock inverters among them, on a
+    scan connection, and a flop's output also drives functional inverters,
+    so the search goes by depth and takes a chain pin only.
     """
     front = [(net, 0)]
     for _ in range(6):
@@ -99,7 +99,7 @@ def next_stage(cells, loads, net, chain):
                 master, pins = cells[name]
                 if pin == "A" and (master == "assign" or re.match(r"(BUF|HB)", master)):
                     behind.append((pins.get("Y"), inversions))
-                elif pin == "A" and master.startswith("INV"):
+                elif pin == "A" and re.match(r"(CK)?INV", master):
                     behind.append((pins.get("Y"), inversions + 1))
         if len(found) > 1:
             names = ", ".join(stage[0] for stage, _ in found)
