@@ -59,6 +59,36 @@ organza_psl_lp,setup_slack_ns,0.067732
 organza_psl_lp,synth_cells,54904
 organza_psl_lp,timed_endpoints,74130
 organza_psl_lp,wire_length_um,548387
+organza_psl_lp_rev6,bench_latency_ns,28.16
+organza_psl_lp_rev6,bench_throughput_gsps,6.6355
+organza_psl_lp_rev6,cell_area_um2,9388.4
+organza_psl_lp_rev6,core_area_um2,42552.1
+organza_psl_lp_rev6,die_area_um2,43472.7
+organza_psl_lp_rev6,excepted_endpoints,6406
+organza_psl_lp_rev6,exceptions,24
+organza_psl_lp_rev6,hold_slack_ns,0.007394
+organza_psl_lp_rev6,max_delays_ns,0.904
+organza_psl_lp_rev6,period_ns,0.904224
+organza_psl_lp_rev6,power_mw,100.912
+organza_psl_lp_rev6,setup_slack_ns,0.048813
+organza_psl_lp_rev6,synth_cells,55640
+organza_psl_lp_rev6,timed_endpoints,74317
+organza_psl_lp_rev6,wire_length_um,556469
+organza_psl_rev5,bench_latency_ns,28.16
+organza_psl_rev5,bench_throughput_gsps,6.6355
+organza_psl_rev5,cell_area_um2,9424.91
+organza_psl_rev5,core_area_um2,42552.1
+organza_psl_rev5,die_area_um2,43472.7
+organza_psl_rev5,excepted_endpoints,6382
+organza_psl_rev5,exceptions,24
+organza_psl_rev5,hold_slack_ns,0.007734
+organza_psl_rev5,max_delays_ns,0.904
+organza_psl_rev5,period_ns,0.904224
+organza_psl_rev5,power_mw,146.495
+organza_psl_rev5,setup_slack_ns,0.062734
+organza_psl_rev5,synth_cells,55316
+organza_psl_rev5,timed_endpoints,74233
+organza_psl_rev5,wire_length_um,580254
 organza_psl_spare,bench_latency_ns,28.16
 organza_psl_spare,bench_throughput_gsps,6.6355
 organza_psl_spare,cell_area_um2,9420.21
@@ -119,6 +149,21 @@ organza_psl_x8_eco2,setup_slack_ns,0.035787
 organza_psl_x8_eco2,synth_cells,62070
 organza_psl_x8_eco2,timed_endpoints,84385
 organza_psl_x8_eco2,wire_length_um,694535
+organza_psl_x8_rev5,bench_latency_ns,28.16
+organza_psl_x8_rev5,bench_throughput_gsps,8.8474
+organza_psl_x8_rev5,cell_area_um2,10526.4
+organza_psl_x8_rev5,core_area_um2,53301.7
+organza_psl_x8_rev5,die_area_um2,54331.4
+organza_psl_x8_rev5,excepted_endpoints,6354
+organza_psl_x8_rev5,exceptions,24
+organza_psl_x8_rev5,hold_slack_ns,0.006739
+organza_psl_x8_rev5,max_delays_ns,0.904
+organza_psl_x8_rev5,period_ns,0.904224
+organza_psl_x8_rev5,power_mw,171.847
+organza_psl_x8_rev5,setup_slack_ns,0.086294
+organza_psl_x8_rev5,synth_cells,62414
+organza_psl_x8_rev5,timed_endpoints,84571
+organza_psl_x8_rev5,wire_length_um,684480
 organza_psl_x8_spare,bench_latency_ns,28.16
 organza_psl_x8_spare,bench_throughput_gsps,8.8474
 organza_psl_x8_spare,cell_area_um2,10821.1
