@@ -1,3 +1,87 @@
+Organza-PSL release 1.5
+=======================
+
+Release 1.5 holds revision 5 of both levels, ``organza_psl_rev5`` and
+``organza_psl_x8_rev5``, and revision 6, ``organza_psl_lp_rev6``, the
+6-lane block with clock gating of its macros. They replace the corrected
+revision 3 and revision 4 of release 1.4, whose views should no longer be
+used. The IDs read 0x50530506, 0x50530508 and 0x50530606.
+
+Run record: ``runs/revision5.rst``.
+
+What changed
+------------
+
+Every earlier revision shows five faults at its ports, and one RTL change
+mends them all (the interface specification gives the behaviour that
+results):
+
+- A cleared ``HEAD`` closes a head frame that waits for a block at once,
+  and the block returns to the upstream only between RX frames, so an RX
+  frame is forwarded whole or not at all. Before, the rest of a frame could
+  leave as a TX frame of its own with a good CRC, and the head source could
+  stall until a core reset.
+- A set ``HEAD`` finishes a forwarded frame that ends within 1,024 core
+  cycles and cuts it otherwise, so head groups start within a bound.
+- A frame in which the RX FIFO overflowed is closed as failed where its
+  words were lost, and its matched block is released at once.
+- Interrupt bits 0 to 5 are set each time a counter leaves zero, also when
+  that happens within a core cycle or two of a snapshot.
+- The FIFO flush enters each clock domain through two flops, so a link
+  reset closes the frame in flight and leaves the next one whole, whenever
+  it falls.
+
+The change needs more flops than the spare-cell layouts offer near the
+units that it touches, so all three levels are laid out again from
+synthesis, on the outline, pins and pin order of revision 1 of their lane
+count, and every mask changes.
+
+Builds
+------
+
+- ``make signoff`` builds revision 1 of each lane count and the three new
+  levels, holds each final DEF to ``eco/release_defs.md5`` and signs off
+  those five levels. The ECO stages and the levels of revisions 2 to 4 are
+  no longer built; ``make signoff`` at commit ``92a4087`` builds them as
+  released in 1.4.
+- The sign-off configuration of the new levels lists the reset pins with
+  their reset synchronizers only, and has a fault case that must fail on
+  revision 1's netlist. The new cases of the top testbench run as an extra
+  bench, since the design file's bench is held to twelve runs.
+- CI adds the sources, lock, design and bench of the new levels and the
+  unit benches on the revision 5 sources, and drops the bench runs of
+  revisions 2 to 4.
+
+Sign-off figures
+----------------
+
+Each new level gave SIGNOFF PASS in its own sign-off run with ``--record``,
+and its own checks passed (``runs/revision5.rst``). No whole
+``make signoff`` and no ``--release`` run of 1.5 has been made yet.
+
+===================================== ============ ============ ============
+Figure                                rev. 5, 6    rev. 5, 8    rev. 6
+===================================== ============ ============ ============
+Setup slack at SS, worst mode         +62.7 ps     +86.3 ps     +48.8 ps
+Hold slack at FF                      +7.7 ps      +6.7 ps      +7.4 ps
+Workload power at TT                  146.5 mW     171.8 mW     100.9 mW
+Static IR drop, worst rail            1.23%        1.69%        1.34%
+Coverage, lines                       99.3%        99.3%        99.3%
+Mutants caught, all and control       93.3%, 95%   90%, 95%     96.7%, 95%
+===================================== ============ ============ ============
+
+Open items
+----------
+
+- The SRAM and register-file views are typical-only, so timing through the
+  macros and the power figures are estimates, derated by 10% in timing.
+- The hand-off views of the new levels have not been written yet
+  (``make handoff``).
+- The mutant that inverts ``test_mode`` at the flush synchronizer's test
+  bypass survives, since no bench drives a reset in scan capture.
+- ``flow/cts_gated.tcl`` repeats the clock-tree stage of ``organza_psl``
+  with the gates added. A fix to one must be made in both.
+
 Organza-PSL release 1.4
 =======================
 

@@ -583,9 +583,9 @@ Case              What it checks
                   cycles with a snapshot at a random moment, one partial block
                   and one unmatched group each swept a core cycle at a time
                   over a snapshot, and a partial block while an unmatched
-                  event is in flight. Each bit must be set within 12 ``hclk``
-                  cycles and a small read margin of its event, and each event
-                  must appear in exactly one snapshot copy.
+                  event is in flight. Each bit must be set within 10 ``hclk``
+                  cycles of its event plus a read margin, about 48 ns in all,
+                  and each event must appear in exactly one snapshot copy.
 ================= ==============================================================
 
 The unit benches of the register block and of the link take the new ports

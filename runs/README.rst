@@ -81,6 +81,12 @@ release_1_4     metal-only   +35.8    +88.1    0     +7.0   n/a      0     10,82
 release_1_4     whole        +67.7    +90.8    0     +7.2   0        0     9,295
 (lp)            sign-off,
                 release
+revision5       whole        +62.7    +100.6   0     +7.7   10       0     9,425
+(rev5)          sign-off
+revision5       whole        +86.3    +86.4    0     +6.7   16       0     10,526
+(x8_rev5)       sign-off
+revision5       whole        +48.8    +87.9    0     +7.4   8        0     9,388
+(lp_rev6)       sign-off
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -164,3 +170,12 @@ Records
   4 chain's race, and the hand-off views of the corrected revision 3 and
   revision 4. The rows ``release_1_4`` are the corrected revision 3 at both
   lane counts and revision 4 in that build.
+- ``revision5.rst``: revisions 5 and 6, one RTL change that mends the
+  ``HEAD`` switch, the overflow cut, the interrupt events and the FIFO
+  flush, laid out from synthesis at both lane counts and with the macro
+  clock gates: causes and mends, the new cases on the sources of revisions
+  3 to 6, the flush sweep of revision 1 and of the new levels, the stitching
+  and chain-tracer fixes, and the sign-off figures. The rows ``revision5``
+  are its three sign-off runs, with core_clk, hold and area from the
+  sign-off and link_clk and overflow (tracks of the last global-routing
+  pass) from the flow.

@@ -8,75 +8,85 @@ stream from the chip upstream, requantizes the result and forwards it on a
 at two levels from the same RTL: `organza_psl` with `LANES` = 6 and 20 SRAM
 macros, and the derivative `organza_psl_x8` with `LANES` = 8 and 24 macros.
 Every chip of one chain must use the same level, because the link format
-depends on the lane count. Release 1.4 holds the corrected revision 3 of
-both levels (`organza_psl_eco2`, `organza_psl_x8_eco2`), made on the
-spare-cell layouts with metal and via masks alone, and revision 4,
-`organza_psl_lp`, a drop-in for `organza_psl` with a clock gate at each
-macro clock pin, laid out again from synthesis. The revision 3 views of
-release 1.3 are withdrawn.
+depends on the lane count. Release 1.5 holds revision 5 of both levels
+(`organza_psl_rev5`, `organza_psl_x8_rev5`) and revision 6,
+`organza_psl_lp_rev6`, the 6-lane block with a clock gate at each macro
+clock pin. They mend five faults that every earlier revision shows at its
+ports: a change of `HEAD` that forwards part of an RX frame and waits
+without a bound, a frame cut by an RX FIFO overflow that stays open until
+the next SOF, interrupt bits 0 to 5 missed around a snapshot, and a FIFO
+flush that reaches running logic as data. Each is laid out again from
+synthesis on the outline and pins of revision 1 of its lane count, and
+replaces the level of release 1.4 that it is named after: the corrected
+revision 3 (`organza_psl_eco2`, `organza_psl_x8_eco2`) and revision 4
+(`organza_psl_lp`).
 
-![Routed layout of organza_psl](doc/layout.png)
+![Routed layout of organza_psl_rev5](doc/layout.png)
 
 ## Status
 
-Release 1.4 is signed off at all nine levels. Its release build, a clean
-clone of commit `01bbb4e` built by `make signoff SIGNOFF_FLAGS=--release`
-with an empty build folder, gave SIGNOFF PASS at every level and passed
-every own check, with every final DEF equal to its checksum, and exited 0
-after 223 minutes on 24 and 25 December 2026
-([runs/release_1_4.rst](runs/release_1_4.rst)). In the same clone,
-`make handoff`, `make handoff-compare` and `make handoff-check` passed on
-the three new levels, and their negatives failed as they must. The figures
-below come from that build and equal those of the three new levels' own
-sign-off runs with `--record`, which wrote their rows of
-[runs/signoff.csv](runs/signoff.csv) before it. The corrected revision 3 is
-recorded in
-[runs/eco_revision3_corrected.rst](runs/eco_revision3_corrected.rst),
-revision 4 in [runs/revision4_lp.rst](runs/revision4_lp.rst) and the power
-reason for it in [runs/power_lp.rst](runs/power_lp.rst).
+Release 1.5 is signed off at its three levels, each by its own sign-off run
+with `--record` (`make signoff-run-LEVEL SIGNOFF_FLAGS=--record`, two at a
+time) in the working checkout on 25 December 2026, on layouts built there
+by `make build-level`: SIGNOFF PASS at all three, 30 checks passed and
+antenna, rebuilt, levels and record not applicable. What the runs read is
+that of commit `ae57f1c`: `organza_psl_rev5` was laid out again after the
+stitching fix of `4e725b8`, and its sign-off followed, and the first scan
+shift of `organza_psl_lp_rev6` failed on a gap in our chain tracer, fixed
+in `ae57f1c`, after which it passed. Every other own check passed at once.
+The runs wrote the levels' rows of [runs/signoff.csv](runs/signoff.csv),
+and the figures below come from them and from the own checks. The run
+record is [runs/revision5.rst](runs/revision5.rst).
+
+Not run in this session: a whole `make signoff` of the five levels, a run
+with `--release`, the sign-off of revision 1 (`organza_psl`,
+`organza_psl_x8`, whose final DEFs equal their checksums and whose last
+sign-off is the release build of 1.4,
+[runs/release_1_4.rst](runs/release_1_4.rst)), and the hand-off views of
+the three new levels (`make handoff`).
 
 Nothing is open in any sign-off run, so there is no `signoff/pending` list.
 Setup and hold are estimates where a path touches an SRAM macro, since the
 macros' timing views are typical-only and are derated by 10%, and power and
 IR drop rest on the specification's estimates of the SRAMs' own power.
 
-| Target (specification) | `organza_psl_eco2` (6 lanes) | `organza_psl_x8_eco2` (8 lanes) | `organza_psl_lp` (6 lanes) | Met |
+| Target (specification) | `organza_psl_rev5` (6 lanes) | `organza_psl_x8_rev5` (8 lanes) | `organza_psl_lp_rev6` (6 lanes) | Met |
 |---|---|---|---|---|
-| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +41.8 ps (func) | +35.8 ps (capture) | +67.7 ps (capture) | yes |
-| Hold at FF and SS, 8 ps uncertainty | +7.3 ps (FF) | +7.0 ps (FF) | +7.2 ps (FF) | yes |
+| core_clk 1105.92 MHz, setup at SS with 5% OCV and 3% uncertainty, every mode | +62.7 ps (capture) | +86.3 ps (capture) | +48.8 ps (func) | yes |
+| Hold at FF and SS, 8 ps uncertainty | +7.7 ps (FF) | +6.7 ps (FF) | +7.4 ps (FF) | yes |
 | Throughput, one sum per lane per core cycle; latency (limit 37.061 ns) | 6.6355 G sums/s; 28.16 ns | 8.8474 G sums/s; 28.16 ns | 6.6355 G sums/s; 28.16 ns | yes |
-| Skew per domain (limit 80 ps) | core_clk 32.7, link_clk 14.5, hclk 5.8 ps | core_clk 44.7, link_clk 10.6, hclk 3.8 ps | core_clk 24.9, link_clk 39.1, hclk 3.6 ps, macro clock gates included | yes |
-| Insertion delay, controller included (limit 350 ps); TX port registers (plan 230 ps) | core_clk 268.6, link_clk 167.8 ps; TX 162.7 ps | core_clk 305.6, link_clk 174.9 ps; TX 173.3 ps | core_clk 269.1, link_clk 195.6 ps; TX 175.1 ps | yes |
-| Static IR drop per rail (limit 2%) | VDD 1.14%, VSS 1.24% | VDD 1.69%, VSS 1.60% | VDD 1.25%, VSS 1.15% | yes |
-| Power (workload, TT, SRAMs estimated); goal of `organza_psl_lp` 115 mW | 146.1 mW | 172.7 mW | 101.1 mW (146.2 mW for `organza_psl`) | yes |
-| Coverage, mutants (patched RTL) | lines 99.5%, branches 98.6%; mutants 93.3%, control 95% | lines 99.5%, branches 98.8%; mutants 90%, control 95% | lines 99.5%, branches 98.6%; mutants 96.7%, control 95% | yes |
-| Scan: 16 chains within 5%; shift simulation of the routed netlist | 700 to 707 flops, all but the 64 spare flops; passes | 794 to 801 flops, all but the 74 spare flops; passes | 700 to 701 flops; passes | yes |
-| Placed instances, planned size held within 5% | 71,196 (planned 70,400) | 82,004 (planned 81,200) | 70,498 (planned 70,400) | yes |
-| Footprint | metal-only on the spare-cell layout: 0 cells added, moved, removed or resized; 25 nets rerouted (goal 25); masks M2 to M6, V1 to V5 | the same; 27 nets rerouted (goal 27); masks M2 to M7, V1 to V6 | outline, pins and pin order of `organza_psl` (frozen check) | yes |
-| Routed netlist against the patched RTL, with its fault case | proved equal; the fault case fails at `hreadyout` | the same | proved equal; the fault case fails at `tx_data[0]` | yes |
-| `hreadyout` after `hresetn`: window cases in both fabrics; release at 24 points with SS and FF delays | pass on RTL and routed netlist, fail on the RTL of 1.3 (108 errors); `hreadyout` high across every release | the same | window cases pass on RTL and netlists | yes |
+| Skew per domain (limit 80 ps) | core_clk 20.7, link_clk 30.9, hclk 3.3 ps | core_clk 27.5, link_clk 15.7, hclk 3.0 ps | core_clk 33.3, link_clk 38.5, hclk 2.3 ps, macro clock gates included | yes |
+| Insertion delay, controller included (limit 350 ps); TX port registers (plan 230 ps) | core_clk 266.6, link_clk 181.8 ps; TX 158.5 ps | core_clk 286.9, link_clk 184.0 ps; TX 173.1 ps | core_clk 272.6, link_clk 191.4 ps; TX 168.7 ps | yes |
+| Static IR drop per rail (limit 2%) | VDD 1.20%, VSS 1.23% | VDD 1.35%, VSS 1.69% | VDD 1.00%, VSS 1.34% | yes |
+| Power (workload, TT, SRAMs estimated); goal of the gated block 115 mW | 146.5 mW | 171.8 mW | 100.9 mW | yes |
+| Coverage, mutants (patched RTL, extra bench included) | lines 99.3%, branches 98.4%; mutants 93.3%, control 95% | lines 99.3%, branches 98.6%; mutants 90%, control 95% | lines 99.3%, branches 98.4%; mutants 96.7%, control 95% | yes |
+| Scan: 16 chains within 5%; shift simulation of the routed netlist | 703 to 704 flops; passes | 797 to 798 flops; passes | 703 to 704 flops; passes | yes |
+| Placed instances, planned size held within 5% | 70,976 (planned 70,400) | 79,759 (planned 81,200) | 71,139 (planned 70,400) | yes |
+| Footprint | outline, pins and pin order of `organza_psl` (frozen check) | those of `organza_psl_x8` | those of `organza_psl` | yes |
+| Routed netlist against the patched RTL, with its fault case | proved equal; the fault case fails at `tx_data[0]` | the same | the same | yes |
+| Crossings, with revision 1's netlist as the fault case | pass; the fault case fails | the same | the same | yes |
+| Link reset swept over four core periods, SS and FF delays (192 flushes a corner) | 0 failed; revision 1 fails 13 and 4 | 0 failed; revision 1 fails 13 and 8 | 0 failed; revision 1 fails 13 and 4 | yes |
 | DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | the same | the same | yes |
+
+The figures that the 1.4 levels gave are in
+[runs/release_1_4.rst](runs/release_1_4.rst). The coverage at a release,
+with the design file's bench alone, is 99.1% of lines and 98.0% of
+branches at 6 lanes. Three mutants survive in each new level, two of them as
+in 1.4. The new one inverts `test_mode` at the test bypass of the flush
+synchronizer, which acts only in scan capture, and no bench drives a reset
+there, so it is listed and not answered by a test.
 
 The own checks are those of `make signoff-level`: the clock report
 (`make clock-report`), the targets on the routed database
 (`make targets TARGETS_PLACED=build/LEVEL/be/10_eco.def`), the scan shift
 of the routed netlist
 (`make scan-shift SCAN_DB=build/LEVEL/be/10_eco.odb`) and the clock
-controllers with SS and FF delays (`make occ-sdf`). The later levels add
-the proof of the routed netlist against the patched sources with its fault
-case (`make equivalence-eco`, and `make equivalence-routed` for revision 4,
-each with a `-negative` target). Revision 3 adds the mask list
-(`make mask-list`), the netlist bench (`make netlist-bench`,
-`make netlist-bench-revision2`), the release of `hresetn` with cell delays
-(`make hreadyout-release`) and the window cases on the RTL of both
-revisions (`make rtl-bench`, `make rtl-bench-1-3`). Revision 4 adds the
-floorplan check. Each takes `LEVEL=` the level.
-
-Revisions 1 and 2 and the spare-cell layouts keep their figures, in the
-release records [runs/release_1_0.rst](runs/release_1_0.rst) to
-[runs/release_1_3.rst](runs/release_1_3.rst) and in their rows of
-[runs/signoff.csv](runs/signoff.csv). The release build of 1.4 gave them
-again within the record check's 2%.
+controllers with SS and FF delays (`make occ-sdf`). The new levels add the
+proof of the routed netlist against the patched sources with its fault
+case (`make equivalence-routed`, `make equivalence-routed-negative`), the
+floorplan check, and the flush sweep with its negative on revision 1
+(`make flush-sweep`, `make flush-sweep-released`). Each takes `LEVEL=` the
+level.
 
 Size: the specification estimated about 50,000 placed instances at 8 lanes
 and lets the trial synthesis set `LANES` from 6 to 8, the lane count whose
@@ -111,7 +121,15 @@ tests [eco/revision4_tests.patch](eco/revision4_tests.patch), which
 `make lp-sources` applies after those of revisions 2 and 3 to a copy in
 `build/lp/src`, and its own floorplan and clock-tree stages
 ([flow/floorplan_kept.tcl](flow/floorplan_kept.tcl),
-[flow/cts_gated.tcl](flow/cts_gated.tcl)).
+[flow/cts_gated.tcl](flow/cts_gated.tcl)). Revisions 5 and 6 change the RTL by
+[eco/revision5.patch](eco/revision5.patch) with its tests
+[eco/revision5_tests.patch](eco/revision5_tests.patch), which
+`make rev5-sources` applies after revisions 2 and 3 and `make rev6-sources`
+after revisions 2 to 4, each followed by the ID patch of its revision
+([eco/revision5_id.patch](eco/revision5_id.patch),
+[eco/revision6_id.patch](eco/revision6_id.patch)). They are laid out from
+synthesis with the kept floorplan of revision 4, and revision 6 also with
+its gated clock-tree stage.
 
 ## Documents
 
@@ -125,7 +143,7 @@ tests [eco/revision4_tests.patch](eco/revision4_tests.patch), which
 - [doc/test_plan.rst](doc/test_plan.rst): what each test checks.
 - [doc/test_protocol.rst](doc/test_protocol.rst): the clock controllers'
   protocol for the tester.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.4.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.5.
 - [runs/](runs/): the table of runs and the records of runs that decided
   something.
 
@@ -138,10 +156,12 @@ The test command is
 which runs the model tests at 6 and 8 lanes and the unit tests, the
 sign-off checks on the sources (lock, design, bench, mutants and coverage of
 `organza_psl`; lock, design and bench of `organza_psl_x8`), the patches of
-revisions 2, 3 and 4 applied to copies of the sources with the lock, design
-and bench of `organza_psl_eco1`, `organza_psl_eco2` and `organza_psl_lp` on
-them, revision 4's unit tests of held read data with their fault case and
-its testbench with one clock gate enabled a cycle late, the 6-lane flow
+revisions 2 to 4 applied to copies of the sources, revision 4's unit tests
+of held read data with their fault case and its testbench with one clock
+gate enabled a cycle late, the patches of revisions 5 and 6 on top of them
+with the lock, design and bench (the extra bench of the new cases
+included) of `organza_psl_rev5` and `organza_psl_lp_rev6`, and the register
+and link unit benches on the revision 5 sources (`make rev5-unit`), the 6-lane flow
 through placement, the equivalence proofs of its synthesized netlist and of
 its legalized placement (scan flops, chains and port buffers, with `scan_en`
 at 0 and the scan outputs left out, and a fault case that must fail), the
@@ -153,46 +173,48 @@ HOME gave 27 passed, 0 failed, in 24 minutes, partly beside the hand-off
 runs of the release build. The five checks of revision 4 take about four
 of those minutes.
 
-The routed databases, and with them everything of revision 2, the spare-cell
-layouts and revisions 3 and 4 beyond their sources (the layout stages, the
-proofs of the routed netlists, the netlist bench, the release of `hresetn`
-with cell delays, the mask list, the clock-gate picture and the sign-off
-runs with their power figures), are built only by `make signoff`, as are the
-mutants and coverage of the derivative and of every later level.
+The routed databases, and with them everything of revisions 5 and 6
+beyond their sources (the layout stages, the proofs of the routed netlists,
+the flush sweep and the sign-off runs with their power figures), are built
+only by `make signoff`, as are the mutants and coverage of the derivative
+and of every later level.
 
 Every target takes the level as `LEVEL=organza_psl` (the default, in
 `build/flow`, `build/be` and so on) or one of `organza_psl_x8`,
-`organza_psl_eco1`, `organza_psl_x8_eco1`, `organza_psl_spare`,
-`organza_psl_x8_spare`, `organza_psl_eco2`, `organza_psl_x8_eco2` and
-`organza_psl_lp`, each in `build/LEVEL`. Each later level but revision 4
-starts from the final database of the one before it: revision 2 from
-revision 1, the spare-cell layout from revision 2, and revision 3 from the
-spare-cell layout. Revision 4 is laid out from synthesis.
+`organza_psl_rev5`, `organza_psl_x8_rev5` and `organza_psl_lp_rev6`, each
+in `build/LEVEL`. Revisions 5 and 6 are laid out from synthesis on the
+outline and pins of revision 1 of their lane count.
 
 `make signoff` covers everything, in two steps. First it builds the
-layouts from the committed files in three chains side by side. Each lane
-count is a chain: revision 1 (synthesis, floorplan, grid, scan, placement, clock
-trees, routing, fill, the ECO round and the GDS, and the feed points), then
-revision 2, then the spare-cell layout, and only after their final DEFs
-equal the checksums in [eco/release_defs.md5](eco/release_defs.md5)
-(`make check-release-defs`), revision 3, whose DEF is checked too. The
-third chain is revision 4, from synthesis to GDS, which starts once the
-6-lane chain has built the DEF whose outline and pins it keeps, and whose
-DEF is checked as well. Then it signs off all nine levels
-by `make signoff-level`, two at a time where memory and swap exceed 80 GB
-(`SIGNOFF_PARALLEL`), each with its sign-off configuration and our own
-checks: clock report, targets, scan shift on the routed netlist, the clock
-controllers with SS and FF delays, and for the later levels the proof of
-the routed netlist against the patched RTL with its fault case, and the
-checks that each revision adds (above). Each level logs to
-`build/signoff_logs`. It exits 0 only when every step of all nine passed.
-`make signoff-level LEVEL=...` still signs off any one level.
+layouts from the committed files, three side by side: revision 1 of each
+lane count (synthesis, floorplan, grid, scan, placement, clock trees,
+routing, fill, the ECO round and the GDS, and the feed points), then the
+three new levels the same way once the revision 1 layout of their lane
+count is there. Each final DEF must equal its checksum in
+[eco/release_defs.md5](eco/release_defs.md5) (`make check-release-defs`).
+Then it signs off all five levels by `make signoff-level`, two at a time
+where memory and swap exceed 80 GB (`SIGNOFF_PARALLEL`), each with its
+sign-off configuration and our own checks: clock report, targets, scan
+shift on the routed netlist, the clock controllers with SS and FF delays,
+and for the new levels the proof of the routed netlist against the patched
+RTL with its fault case, the floorplan check, and the flush sweep with its
+negative on revision 1. Each level logs to `build/signoff_logs`. It exits 0
+only when every step of all five passed. `make signoff-level LEVEL=...`
+still signs off any one level.
+
+The ECO stages, the spare cells and the levels of revisions 2 to 4
+(`organza_psl_eco1`, `organza_psl_spare`, `organza_psl_eco2`, their 8-lane
+twins and `organza_psl_lp`) are no longer built by `make signoff` or CI,
+since the new levels need none of them. Their scripts and patches stay in
+the tree, each level can still be built with `make build-level LEVEL=...`,
+and `make signoff` at commit `92a4087` (release 1.4) builds and signs them
+off as released.
 `runs/signoff.csv` is written by a sign-off run of its own with `--record`,
 since the release bars compare with it.
 
 Every view is rebuilt from the committed files by `make signoff` followed by
 `make handoff`, which without a level writes the views of this release,
-revision 3 at both levels and revision 4 (GDS, LEF, the nine Liberty models
+the three new levels (GDS, LEF, the nine Liberty models
 of three modes at SS, TT and FF, the netlist, the SPEF of each corner, the
 stand-alone SDC of each mode and the scan chains as a table and a DEF
 SCANCHAINS section) into the `handoff` folder of each level's build folder.
