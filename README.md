@@ -168,10 +168,9 @@ at 0 and the scan outputs left out, and a fault case that must fail), the
 early sign-off on the placed design, the floorplan check and its fault case,
 and the derivative's flow through placement with its floorplan check and
 early sign-off. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it. A clean clone of commit `e85ed23` with an empty
-HOME gave 27 passed, 0 failed, in 24 minutes, partly beside the hand-off
-runs of the release build. The five checks of revision 4 take about four
-of those minutes.
+what it needs and calls it. A clean clone of commit `ae57f1c` with an empty
+HOME gave 29 passed, 0 failed, in 37 minutes at low priority beside two
+sign-off runs; later commits change documents and records only.
 
 The routed databases, and with them everything of revisions 5 and 6
 beyond their sources (the layout stages, the proofs of the routed netlists,
