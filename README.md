@@ -38,12 +38,14 @@ The runs wrote the levels' rows of [runs/signoff.csv](runs/signoff.csv),
 and the figures below come from them and from the own checks. The run
 record is [runs/revision5.rst](runs/revision5.rst).
 
-Not run in this session: a whole `make signoff` of the five levels, a run
-with `--release`, the sign-off of revision 1 (`organza_psl`,
-`organza_psl_x8`, whose final DEFs equal their checksums and whose last
-sign-off is the release build of 1.4,
-[runs/release_1_4.rst](runs/release_1_4.rst)), and the hand-off views of
-the three new levels (`make handoff`).
+Revision 1 (`organza_psl`, `organza_psl_x8`), whose final DEFs equal
+their checksums after the new constraints, was signed off again in the
+same checkout by `make signoff-run-LEVEL` without `--record`:
+`organza_psl` gave SIGNOFF PASS with its figures within the record check's
+2% of its rows. The run of `organza_psl_x8` and the own checks of both had
+not ended when this README was written. Not run in this session: a whole
+`make signoff` of the five levels, a run with `--release`, and the
+hand-off views of the three new levels (`make handoff`).
 
 Nothing is open in any sign-off run, so there is no `signoff/pending` list.
 Setup and hold are estimates where a path touches an SRAM macro, since the
