@@ -177,9 +177,9 @@ Not run or open
 - The whole ``make signoff`` of the five levels, a run with ``--release``
   and the hand-off views of the new levels were not run in this session.
   Revision 1's final DEFs equal their checksums after the new constraints.
-  ``organza_psl`` gave SIGNOFF PASS again (29 checks passed, the record
-  check among them); the run of ``organza_psl_x8`` and the own checks of
-  both had not ended when this record was written.
+  ``organza_psl`` and ``organza_psl_x8`` gave SIGNOFF PASS again (29
+  checks passed each, the record check among them); their own checks had
+  not ended when this record was written.
 - The new cases count for the sign-off's coverage and mutants as an extra
   bench, which does not count at a release. With the design file's bench
   alone, coverage is 99.1% of lines and 98.0% of branches at 6 lanes.

@@ -40,10 +40,10 @@ record is [runs/revision5.rst](runs/revision5.rst).
 
 Revision 1 (`organza_psl`, `organza_psl_x8`), whose final DEFs equal
 their checksums after the new constraints, was signed off again in the
-same checkout by `make signoff-run-LEVEL` without `--record`:
-`organza_psl` gave SIGNOFF PASS with its figures within the record check's
-2% of its rows. The run of `organza_psl_x8` and the own checks of both had
-not ended when this README was written. Not run in this session: a whole
+same checkout by `make signoff-run-LEVEL` without `--record`: both gave
+SIGNOFF PASS, 29 checks passed, with their figures within the record
+check's 2% of their rows. Their own checks had not ended when this README
+was written. Not run in this session: a whole
 `make signoff` of the five levels, a run with `--release`, and the
 hand-off views of the three new levels (`make handoff`).
 
