@@ -123,8 +123,9 @@ The TX EOF therefore carries the correct CRC of the TX frame when the RX frame
 was good, and its bitwise complement when the RX frame failed.
 
 A group that the end of its frame cuts is dropped if its header and row 0
-had not all arrived. Otherwise it is completed with zero mantissas and sent
-in the TX frame, which fails, and it has taken its local block.
+had not all arrived. Otherwise it is completed with zero mantissas from its
+first row that had not all arrived, and sent in the TX frame, which fails,
+and it has taken its local block.
 
 Groups
 ~~~~~~
