@@ -24,8 +24,8 @@ HANDOFF_VIEWS := $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_TYPICAL) $(HANDOFF_SPE
 HANDOFF_TARGETS := handoff handoff-source handoff-compare handoff-compare-negative handoff-check handoff-check-negative
 .PHONY: $(HANDOFF_TARGETS) $(addsuffix -level,$(HANDOFF_TARGETS))
 
-# Without a level the hand-off is that of this release: revision 3 of both
-# levels and revision 4. A level given on the command line
+# Without a level the hand-off is that of this release: revision 5 of both
+# lane counts and revision 6. A level given on the command line
 # (LEVEL=organza_psl) is taken alone.
 ifeq ($(origin LEVEL),file)
 HANDOFF_LEVELS := $(REV5_LEVELS)
