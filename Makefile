@@ -257,7 +257,11 @@ signoff-level: $(if $(SIGNOFF_BUILT),,$(SIGNOFF_BUILD))
 
 build-level: $(SIGNOFF_BUILD)
 
-# Every level, in two steps. First the layouts, three side by side:
+# Every level, in three steps. First the patched sources of revisions 2 to
+# 6, one after another: the chains of revisions 5 and 6 would otherwise
+# write the shared copies of revisions 2 and 3 while the other chain reads
+# them. Once they are written, a chain that makes them again finds them
+# equal and writes nothing. Then the layouts, three side by side:
 # revision 1 of each lane count, then revisions 5 and 6, which take the
 # outline and pins of revision 1 of their lane count. Each final DEF is held
 # to its checksum. Then the sign-off run and own checks of all five levels,
@@ -275,6 +279,7 @@ CHAINS := $(ALL_LEVELS)
 .PHONY: build-level $(addprefix build-chain-,$(CHAINS)) $(addprefix signoff-run-,$(ALL_LEVELS))
 signoff:
 	status=0; \
+	$(MAKE) rev5-sources rev6-sources || status=1; \
 	$(MAKE) -k -j 3 $(addprefix build-chain-,$(CHAINS)) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(ALL_LEVELS)) || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every level passed || echo FAILED)"; \
