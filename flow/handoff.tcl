@@ -196,8 +196,8 @@ while {[set out_port [$block findBTerm "scan_out\[$chain_count\]"]] ne "NULL"} {
       set net [[$inst findITerm D] getNet]
     } elseif {[string match scan_out_gate_* [$inst getName]]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      if {[string match INV* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      if {[regexp {^(CK)?INV} $master]} {
         set elements [linsert $elements 0 [list inverter [$inst getName] $master ""]]
         incr inverters
       }

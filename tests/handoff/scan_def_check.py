@@ -17,7 +17,7 @@ TOKEN = re.compile(r"""
 """, re.X | re.S)
 
 DIRECTIONS = ("input", "output", "inout", "wire")
-PASS_THROUGH = re.compile(r"(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"(BUF|HB|(CK)?INV)")
 
 
 class NetlistError(Exception):
@@ -179,7 +179,7 @@ def next_stops(netlist, net):
             elif master == "assign" or name.startswith("scan_out_gate_") or PASS_THROUGH.match(master):
                 output = pins.get("Y")
                 if isinstance(output, str):
-                    front.append((output, inversions + master.startswith("INV")))
+                    front.append((output, inversions + bool(re.match(r"(CK)?INV", master))))
     return stops
 
 
