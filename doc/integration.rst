@@ -49,17 +49,17 @@ Views
 
 ``make handoff`` writes the views from a level's final routed database,
 with a README that lists each file and its checksum. Without a level it
-writes the four levels of release 1.3: the spare-cell layouts
-``organza_psl_spare`` and ``organza_psl_x8_spare``, from which the base
-masks are made, and revision 3, ``organza_psl_eco2`` and
-``organza_psl_x8_eco2`` (see Spare cells). The views of each go into the
-``handoff`` folder of its build folder, for example
-``build/organza_psl_eco2/handoff``. Their files are named after the level
-(for example ``organza_psl_eco2.lef`` and ``organza_psl_x8_eco2_func_ss.lib``),
-while the cell inside them is ``organza_psl``, the RTL top, at every level
-and revision. Every later layout has the outline and pins of revision 1 of
-its level. Revision 2 added 57 cells (51 gates and 6 scan flops), the
-spare-cell layouts add 704 and 814 spare cells, and revision 3 adds none.
+writes the three levels of release 1.5: revision 5, ``organza_psl_rev5``
+and ``organza_psl_x8_rev5``, and revision 6, ``organza_psl_lp_rev6`` (see
+Revisions 5 and 6). The views of each go into the ``handoff`` folder of its
+build folder, for example ``build/organza_psl_rev5/handoff``. Their files
+are named after the level (for example ``organza_psl_rev5.lef`` and
+``organza_psl_x8_rev5_func_ss.lib``), while the cell inside them is
+``organza_psl``, the RTL top, at every level and revision. Every later
+layout has the outline and pins of revision 1 of its level. Revision 2
+added 57 cells (51 gates and 6 scan flops), the spare-cell layouts add 704
+and 814 spare cells, revision 3 adds none, and revisions 4 to 6 are laid
+out again from synthesis.
 With a level given, ``make handoff`` writes that level alone, for example
 ``LEVEL=organza_psl`` the revision 1 views of the 6-lane block into
 ``build/handoff`` as ``organza_psl.*``. The record of

@@ -7,7 +7,8 @@ Release 1.5 holds revision 5 of both levels, ``organza_psl_rev5`` and
 revision 3 and revision 4 of release 1.4, whose views should no longer be
 used. The IDs read 0x50530506, 0x50530508 and 0x50530606.
 
-Run record: ``runs/revision5.rst``.
+Run record: ``runs/revision5.rst``. Release build: see
+``runs/release_1_5.rst``.
 
 What changed
 ------------
@@ -39,9 +40,9 @@ count, and every mask changes.
 Builds
 ------
 
-- ``make signoff`` builds revision 1 of each lane count and the three new
-  levels, holds each final DEF to ``eco/release_defs.md5`` and signs off
-  those five levels. The ECO stages and the levels of revisions 2 to 4 are
+- ``make signoff`` writes the patched sources once, builds revision 1 of
+  each lane count and the three new levels, holds each final DEF to
+  ``eco/release_defs.md5`` and signs off those five levels. The ECO stages and the levels of revisions 2 to 4 are
   no longer built; ``make signoff`` at commit ``92a4087`` builds them as
   released in 1.4.
 - The sign-off configuration of the new levels lists the reset pins with
@@ -55,9 +56,13 @@ Builds
 Sign-off figures
 ----------------
 
-Each new level gave SIGNOFF PASS in its own sign-off run with ``--record``,
-and its own checks passed (``runs/revision5.rst``). No whole
-``make signoff`` and no ``--release`` run of 1.5 has been made yet.
+Release 1.5 was built by ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit ``c2a22c3`` with an empty build folder: every final
+DEF equal to its checksum, SIGNOFF PASS at all five levels, every own check
+passed, exit 0 after 158 minutes (``runs/release_1_5.rst``). The hand-off
+views of the three new levels were written in the same clone at
+``29fe360``, and their checks passed. Coverage and mutants are those of the
+design file's bench, as a release counts them.
 
 ===================================== ============ ============ ============
 Figure                                rev. 5, 6    rev. 5, 8    rev. 6
@@ -66,8 +71,8 @@ Setup slack at SS, worst mode         +62.7 ps     +86.3 ps     +48.8 ps
 Hold slack at FF                      +7.7 ps      +6.7 ps      +7.4 ps
 Workload power at TT                  146.5 mW     171.8 mW     100.9 mW
 Static IR drop, worst rail            1.23%        1.69%        1.34%
-Coverage, lines                       99.3%        99.3%        99.3%
-Mutants caught, all and control       93.3%, 95%   90%, 95%     96.7%, 95%
+Coverage, lines                       99.1%        99.1%        99.1%
+Mutants caught, all and control       93.3%, 90%   90%, 90%     96.7%, 90%
 ===================================== ============ ============ ============
 
 Open items
@@ -75,10 +80,12 @@ Open items
 
 - The SRAM and register-file views are typical-only, so timing through the
   macros and the power figures are estimates, derated by 10% in timing.
-- The hand-off views of the new levels have not been written yet
-  (``make handoff``).
-- The mutant that inverts ``test_mode`` at the flush synchronizer's test
-  bypass survives, since no bench drives a reset in scan capture.
+- The mutant that holds the test-mode select at 0 at the flush
+  synchronizer's test bypass survives, since no bench drives a reset in
+  scan capture.
+- The deframer's ``word_cut`` stuck at 0 is caught only by the extra bench
+  (``overflowcut``), which a release does not count, so it survives in the
+  release figures.
 - ``flow/cts_gated.tcl`` repeats the clock-tree stage of ``organza_psl``
   with the gates added. A fix to one must be made in both.
 

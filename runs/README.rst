@@ -87,6 +87,15 @@ revision5       whole        +86.3    +86.4    0     +6.7   16       0     10,52
 (x8_rev5)       sign-off
 revision5       whole        +48.8    +87.9    0     +7.4   8        0     9,388
 (lp_rev6)       sign-off
+release_1_5     whole        +62.7    +100.6   0     +7.7   10       0     9,425
+(rev5)          sign-off,
+                release
+release_1_5     whole        +86.3    +86.4    0     +6.7   16       0     10,526
+(x8_rev5)       sign-off,
+                release
+release_1_5     whole        +48.8    +87.9    0     +7.4   8        0     9,388
+(lp_rev6)       sign-off,
+                release
 =============== ============ ======== ======== ===== ====== ======== ===== ========
 
 Records
@@ -179,3 +188,11 @@ Records
   are its three sign-off runs, with core_clk, hold and area from the
   sign-off and link_clk and overflow (tracks of the last global-routing
   pass) from the flow.
+- ``release_1_5.rst``: the release build of five levels from a clean
+  checkout, with the release bars: SIGNOFF PASS at all five, every final
+  DEF equal to its checksum, every own check passed, the first attempt that
+  stopped on a race between two chains over the patched sources, and the
+  hand-off views of revisions 5 and 6 with the chain-tracer fix that they
+  needed. The rows ``release_1_5`` are the three new levels in that build;
+  their final DEFs are those of the ``revision5`` rows, so link_clk and
+  overflow are the same.

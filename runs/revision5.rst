@@ -175,7 +175,8 @@ Not run or open
 ---------------
 
 - The whole ``make signoff`` of the five levels, a run with ``--release``
-  and the hand-off views of the new levels were not run in this session.
+  and the hand-off views of the new levels were not run in this session;
+  they are in the release build's record, ``release_1_5.rst``.
   Revision 1's final DEFs equal their checksums after the new constraints.
   ``organza_psl`` and ``organza_psl_x8`` gave SIGNOFF PASS again (29
   checks passed each, the record check among them); their own checks had
@@ -183,8 +184,8 @@ Not run or open
 - The new cases count for the sign-off's coverage and mutants as an extra
   bench, which does not count at a release. With the design file's bench
   alone, coverage is 99.1% of lines and 98.0% of branches at 6 lanes.
-- Each level keeps a mutant that inverts ``test_mode`` at the test bypass
-  of the flush synchronizer. The bypass acts only in scan capture, where no
+- Each level keeps a mutant that holds the test-mode select at 0 at the
+  test bypass inverter of the flush synchronizer. The bypass acts only in scan capture, where no
   bench drives a reset, so no test catches it.
 - The flush sweep exercises ``link_rst_n`` alone, with ``HEAD`` clear and
   unmatched groups, at one phase of the two clocks. The flush of

@@ -25,27 +25,20 @@ revision 3 (`organza_psl_eco2`, `organza_psl_x8_eco2`) and revision 4
 
 ## Status
 
-Release 1.5 is signed off at its three levels, each by its own sign-off run
-with `--record` (`make signoff-run-LEVEL SIGNOFF_FLAGS=--record`, two at a
-time) in the working checkout on 25 December 2026, on layouts built there
-by `make build-level`: SIGNOFF PASS at all three, 30 checks passed and
-antenna, rebuilt, levels and record not applicable. What the runs read is
-that of commit `ae57f1c`: `organza_psl_rev5` was laid out again after the
-stitching fix of `4e725b8`, and its sign-off followed, and the first scan
-shift of `organza_psl_lp_rev6` failed on a gap in our chain tracer, fixed
-in `ae57f1c`, after which it passed. Every other own check passed at once.
-The runs wrote the levels' rows of [runs/signoff.csv](runs/signoff.csv),
-and the figures below come from them and from the own checks. The run
-record is [runs/revision5.rst](runs/revision5.rst).
-
-Revision 1 (`organza_psl`, `organza_psl_x8`), whose final DEFs equal
-their checksums after the new constraints, was signed off again in the
-same checkout by `make signoff-run-LEVEL` without `--record`: both gave
-SIGNOFF PASS, 29 checks passed, with their figures within the record
-check's 2% of their rows. Their own checks had not ended when this README
-was written. Not run in this session: a whole
-`make signoff` of the five levels, a run with `--release`, and the
-hand-off views of the three new levels (`make handoff`).
+Release 1.5 is signed off. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit `c2a22c3` with an empty build folder, on
+25 December 2026, rebuilt all five levels from the committed files, found
+every final DEF equal to its checksum, and gave SIGNOFF PASS under the
+release bars at `organza_psl_rev5`, `organza_psl_x8_rev5` and
+`organza_psl_lp_rev6` (31 checks passed; antenna, rebuilt and levels not
+applicable) and at revision 1, `organza_psl` and `organza_psl_x8` (29
+passed), with every own check passed at all five; it exited 0 after 158
+minutes. In the same clone, at commit `29fe360` (a fix to the hand-off
+chain tracers, which `make signoff` does not read), `make handoff` wrote
+the views of the three new levels, and `make handoff-compare`,
+`make handoff-check` and their negatives passed and failed as they must.
+The release record is [runs/release_1_5.rst](runs/release_1_5.rst), and the
+figures below come from that build.
 
 Nothing is open in any sign-off run, so there is no `signoff/pending` list.
 Setup and hold are estimates where a path touches an SRAM macro, since the
@@ -61,7 +54,7 @@ IR drop rest on the specification's estimates of the SRAMs' own power.
 | Insertion delay, controller included (limit 350 ps); TX port registers (plan 230 ps) | core_clk 266.6, link_clk 181.8 ps; TX 158.5 ps | core_clk 286.9, link_clk 184.0 ps; TX 173.1 ps | core_clk 272.6, link_clk 191.4 ps; TX 168.7 ps | yes |
 | Static IR drop per rail (limit 2%) | VDD 1.20%, VSS 1.23% | VDD 1.35%, VSS 1.69% | VDD 1.00%, VSS 1.34% | yes |
 | Power (workload, TT, SRAMs estimated); goal of the gated block 115 mW | 146.5 mW | 171.8 mW | 100.9 mW | yes |
-| Coverage, mutants (patched RTL, extra bench included) | lines 99.3%, branches 98.4%; mutants 93.3%, control 95% | lines 99.3%, branches 98.6%; mutants 90%, control 95% | lines 99.3%, branches 98.4%; mutants 96.7%, control 95% | yes |
+| Coverage, mutants (patched RTL, design file's bench, as at a release) | lines 99.1%, branches 98.0%; mutants 93.3%, control 90% | lines 99.1%, branches 98.2%; mutants 90%, control 90% | lines 99.1%, branches 98.0%; mutants 96.7%, control 90% | yes |
 | Scan: 16 chains within 5%; shift simulation of the routed netlist | 703 to 704 flops; passes | 797 to 798 flops; passes | 703 to 704 flops; passes | yes |
 | Placed instances, planned size held within 5% | 70,976 (planned 70,400) | 79,759 (planned 81,200) | 71,139 (planned 70,400) | yes |
 | Footprint | outline, pins and pin order of `organza_psl` (frozen check) | those of `organza_psl_x8` | those of `organza_psl` | yes |
@@ -71,12 +64,19 @@ IR drop rest on the specification's estimates of the SRAMs' own power.
 | DRC, LVS, routing, slew and capacitance | 0 router and deck violations; LVS by metal trace (no device extraction for ASAP7); electrical limits met | the same | the same | yes |
 
 The figures that the 1.4 levels gave are in
-[runs/release_1_4.rst](runs/release_1_4.rst). The coverage at a release,
-with the design file's bench alone, is 99.1% of lines and 98.0% of
-branches at 6 lanes. Three mutants survive in each new level, two of them as
-in 1.4. The new one inverts `test_mode` at the test bypass of the flush
-synchronizer, which acts only in scan capture, and no bench drives a reset
-there, so it is listed and not answered by a test.
+[runs/release_1_4.rst](runs/release_1_4.rst). With the extra bench of the
+new cases, which a release does not count, coverage is 99.3% of lines and
+98.4% of branches at 6 lanes and the control mutants 95%
+([runs/revision5.rst](runs/revision5.rst)). At a release the deframer's
+`word_cut` stuck at 0 survives at each new level, since only
+`overflowcut` of the extra bench catches it. The mutant that holds the
+test-mode select at 0 at the test bypass inverter of the flush
+synchronizer survives at each new level: it acts only in scan capture,
+and no bench drives a reset there, so it is listed and not answered by a
+test. The other survivors
+(the `hresetn` term of `hreadyout`, the packer's `eof_after_next`, and at
+8 lanes a constant of the packer's ring compare) are as in the runs with
+`--record`.
 
 The own checks are those of `make signoff-level`: the clock report
 (`make clock-report`), the targets on the routed database
@@ -170,9 +170,11 @@ at 0 and the scan outputs left out, and a fault case that must fail), the
 early sign-off on the placed design, the floorplan check and its fault case,
 and the derivative's flow through placement with its floorplan check and
 early sign-off. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it. A clean clone of commit `ae57f1c` with an empty
-HOME gave 29 passed, 0 failed, in 37 minutes at low priority beside two
-sign-off runs; later commits change documents and records only.
+what it needs and calls it. A clean clone of commit `a5d7261` with an empty
+HOME gave 29 passed, 0 failed, in 72 minutes at low priority beside the
+release build; later commits change only the order of `make signoff`'s
+steps, the hand-off chain tracers, documents and records, none of which CI
+runs.
 
 The routed databases, and with them everything of revisions 5 and 6
 beyond their sources (the layout stages, the proofs of the routed netlists,
@@ -186,7 +188,9 @@ Every target takes the level as `LEVEL=organza_psl` (the default, in
 in `build/LEVEL`. Revisions 5 and 6 are laid out from synthesis on the
 outline and pins of revision 1 of their lane count.
 
-`make signoff` covers everything, in two steps. First it builds the
+`make signoff` covers everything, in three steps. First it writes the
+patched sources of revisions 2 to 6 (`make rev5-sources rev6-sources`), once,
+so that the layout chains only read them. Then it builds the
 layouts from the committed files, three side by side: revision 1 of each
 lane count (synthesis, floorplan, grid, scan, placement, clock trees,
 routing, fill, the ECO round and the GDS, and the feed points), then the
