@@ -170,11 +170,9 @@ at 0 and the scan outputs left out, and a fault case that must fail), the
 early sign-off on the placed design, the floorplan check and its fault case,
 and the derivative's flow through placement with its floorplan check and
 early sign-off. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it. A clean clone of commit `a5d7261` with an empty
-HOME gave 29 passed, 0 failed, in 72 minutes at low priority beside the
-release build; later commits change only the order of `make signoff`'s
-steps, the hand-off chain tracers, documents and records, none of which CI
-runs.
+what it needs and calls it. A clean clone of commit `d418226` with an empty
+HOME gave 29 passed, 0 failed, in 26 minutes on an otherwise idle machine;
+later commits change documents only.
 
 The routed databases, and with them everything of revisions 5 and 6
 beyond their sources (the layout stages, the proofs of the routed netlists,
